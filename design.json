@@ -1,0 +1,26 @@
+{
+  "top": "taree_sdm",
+  "files": ["rtl/sdm_pkg.sv", "rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "cfg_clk", "period_ns": 1.886, "target_ns": 1.886}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "taree_sdm_tb",
+    "files": ["tb/taree_sdm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 25,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sdm_model.py",
+  "macros": ["fakeram_256x128", "sdm_tile"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/taree_sdm.func.sdc"]},
+  "goal": {"figure": "bench_gpixels_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
