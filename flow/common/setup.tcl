@@ -1,0 +1,63 @@
+# Setup of every layout stage, run from the project root with BLOCK set
+
+set block_name $::env(BLOCK)
+set build_dir build/$block_name
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir $::env(BUILD_DIR)
+}
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set_thread_count 4
+
+source flow/$block_name/setup.tcl
+if {[info exists ::env(FUNC_SDC)]} {
+    set func_sdc $::env(FUNC_SDC)
+}
+
+# Liberty of one corner (SS, TT or FF): flops RVT, logic in three Vt, then macros.
+proc liberty_files {corner} {
+    global lib_dir macro_libs
+    set files [list $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib]
+    foreach vt {R L SL} {
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${release}.lib.gz
+        }
+    }
+    if {[dict exists $macro_libs $corner]} {
+        lappend files {*}[dict get $macro_libs $corner]
+    }
+    return $files
+}
+
+# Reads an SDC and stops at any query in it that finds nothing, which OpenSTA
+# would only warn about before dropping the constraint.
+proc read_constraints {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [uplevel 1 [list ::loose_QUERY {*}$args]]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} {
+        error "constraint in $sdc: $message"
+    }
+}
+
+# Setup is closed at SS; the tile's views are written at each corner.
+set corner SS
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
+foreach file [liberty_files $corner] { read_liberty $file }
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_R DFFLQ* DFFASRHQN* DHL* DLL*}

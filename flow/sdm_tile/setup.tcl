@@ -1,0 +1,28 @@
+# sdm_tile layout settings
+
+set top_module sdm_tile
+set func_sdc constraints/sdm_tile.func.sdc
+set macro_lefs {}
+set macro_libs {}
+
+# floorplan
+set core_utilization 0.58
+set core_aspect 1.25
+set core_margin 1.08
+set tap_distance 25
+# supply pins on M6 feed the grid
+set supply_pins 1
+set macro_halo 0
+
+# data-flow regions, found by instance name
+set unit_pattern {^(?:g_unit\\?\[|u_unit_?)(\d+)}
+set west_pattern {^u_sequencer}
+set east_pattern {^u_(min_tree|sqrt|alpha)}
+
+# scan chains by clock port; chain c runs from scan_in[c] to scan_out[c]
+set scan_chains {clk {0 1}}
+
+# placement
+set place_density 0.66
+set signal_layers M2-M6
+set clock_layers M4-M6

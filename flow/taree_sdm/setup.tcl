@@ -1,0 +1,39 @@
+# taree_sdm layout settings
+
+set top_module taree_sdm
+set func_sdc constraints/taree_sdm.func.sdc
+set sram_lib $platform_dir/lib/NLDM/fakeram_256x128.lib
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef build/sdm_tile/sdm_tile.lef]
+# The SRAM has a typical view only, which stands in at every corner.
+set macro_libs {}
+foreach view {SS TT FF} {
+    dict set macro_libs $view [list $sram_lib build/sdm_tile/sdm_tile_$view.lib]
+}
+
+# floorplan
+set core_utilization 0.53
+set core_aspect 1.5
+set core_margin 2.16
+set tap_distance 25
+# The grid is fed from bumps on M9, which sign-off models; it has no pins.
+set supply_pins 0
+set macro_halo 2.0
+set tile_channel 12.0
+set keepout_share 0.03
+set hold_strip 10.0
+
+# spine regions, found by instance name
+set loader_pattern {^u_loader}
+set slave_pattern {^u_(axil|slave|core_regs|regs)}
+set collector_pattern {^u_collector}
+
+# scan chains by clock port: one for each tile chain, one for cfg_clk
+set scan_chains [dict create clk {} cfg_clk {16}]
+for {set chain 0} {$chain < 16} {incr chain} {
+    dict lappend scan_chains clk $chain
+}
+
+# placement
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7

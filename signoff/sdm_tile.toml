@@ -1,0 +1,39 @@
+include = "signoff/sdm_tile.limits.toml"
+design = "designs/sdm_tile.json"
+
+[files]
+synth = "build/sdm_tile/1_synth.v"
+def = "build/sdm_tile/6_final.def"
+gds = "build/sdm_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sdm_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sdm_tile.shift.sdc"]
+
+# scan chains are stitched in layout; functional mode holds the enable low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# Tile port budgets are not locked: every functional tile port is registered
+# on both sides, and each starts with 550 ps outside until flat timing moves it.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
