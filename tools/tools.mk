@@ -1,0 +1,9 @@
+# Command lines of the team's tools. The Makefile names only these variables.
+
+# synthesis: TOP OUT_DIR SDC RTL.. [-macro_lib LIB]..
+SYNTHESIS = gatesyn tools/synth.tcl
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>&1 | head -1)
+
+# layout: one stage script of flow/, run from the project root with BLOCK set
+LAYOUT = laypnr -threads 4 -exit
+LAYOUT_VERSION := $(shell laypnr -version 2>&1 | head -1)
