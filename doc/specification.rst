@@ -222,13 +222,17 @@ takes the four units' results each cycle. The pass-combine register, which
 every bin passes, merges bank 0's result into bank 1's for a long bin and adds
 the row's backdrop once, so the pipeline has one depth for both kinds of bin.
 
-``rec_ready`` asks for the next bin. The tile raises it when its staging is
-free and at most ``READY_LEAD`` issue cycles of the current bin remain, or
-when it is idle. The top answers a rise of ``rec_ready`` that finds a full
-slot with a burst whose header reaches the tile's ``rec_*`` pins exactly
-``FEED_DELAY`` unstalled cycles later. ``READY_LEAD = FEED_DELAY + 2``, so the
-header reaches the stepping registers in the cycle the next bin starts. Both
-constants are in ``sdm_pkg``.
+``rec_ready`` asks for the next bin. It rises at the tile's pin when its
+staging is free and ``READY_LEAD`` issue cycles of the current bin remain after
+that cycle, or when the tile is idle. The top answers a rise of ``rec_ready``
+that finds a full slot with a burst whose header reaches the tile's ``rec_*``
+pins exactly ``FEED_DELAY`` unstalled cycles later, and starts at most one burst
+for each high period of ``rec_ready``. ``READY_LEAD = FEED_DELAY + 2``, so the
+header reaches the stepping registers in the cycle the next bin starts. The
+tile takes a record only in an unstalled cycle while ``rec_ready`` is high at
+its pin, and lowers ``rec_ready`` for at least one cycle after each header.
+The constants are in ``sdm_pkg`` (``HOLD_LEAD`` 10 and ``FEED_DELAY`` 21 at
+four segment units).
 
 Backpressure
 ------------

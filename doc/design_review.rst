@@ -1,0 +1,130 @@
+Taree-SDM design review
+=======================
+
+The plan was reviewed against the requirements before any design work, in
+three independent passes, each looking for one kind of failure: ordinary
+operation, limits, errors and mode changes, and the budgets. The budget pass
+recomputed the outline, keep-out, channel widths, pin counts per edge and the
+latency cycles, and found that they close. A second reading of the plan and
+the requirements added rows 12 to 14. Each row below has its failing case, the
+fix that is now in the specification, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A loader write meets a feeder read burst on the single-port buffer. The
+       first beat parks in the write register and later beats of the burst are
+       lost with ``tready`` high, so the slot holds a new header over stale
+       segments and the bin is wrong with no error.
+     - high
+     - The feeder reserves its buffer ``HOLD_LEAD`` cycles before a burst, and
+       the loader holds ``tready`` low for beats that would land inside it.
+     - top testbench run ``bursts``: a list lands at every cycle offset of a read burst, with all tiles and with one enabled tile
+   * - 2
+     - A stall arriving during a read burst loses the read in flight, and on
+       release the capture register shows X or a written word.
+     - high
+     - The capture register is outside the stall and loads after every read.
+       Reads are issued only while the stall one stage ahead of the freeze is
+       low.
+     - top testbench run ``bursts``: ``tready`` falls and rises in each cycle of a read burst
+   * - 3
+     - A pass-combine stage used only by long bins changed the pipeline depth
+       per bin kind, so a short bin after a long one collided and the reverse
+       left a gap.
+     - high
+     - Every bin passes the combine register. Long bins take one cycle more
+       (31 against 35, short bins 30 against 34).
+     - tile testbench run ``transitions`` (8 to 4, 4 to 8, 5 to 0, 0 to 5, gapless and latency of every bin) and top run ``transitions``
+   * - 4
+     - The backdrop winding was added in both passes of a long bin. A 5-segment
+       bin, row 7, backdrop +1, one downward edge at x = 6 in bank 0: pixel
+       (10, 7) is outside but got alpha 1023.
+     - medium
+     - The min tree sums crossings only, and the combine stage adds the
+       backdrop once for every bin.
+     - tile testbench run ``basic`` (long bin, backdrop +1, crossings in bank 0 only, and in bank 1 only) and top run ``transitions``
+   * - 5
+     - The feather scale was bound at the feeder's read. A width written for
+       the next frame changed up to 32,000 queued pixels of the current one.
+     - medium
+     - The loader binds the scale when it accepts the header and stores it in
+       the slot. A width applies to lists accepted after its write response.
+     - top testbench run ``registers``: a width written while bins of its layer are queued, old and new bins against the model
+   * - 6
+     - A core reset could not clear flops behind clock gates held shut by the
+       stall, so stale alphas drained after reset.
+     - high
+     - Each gate's enable is (group enable and not stall) or reset. The stall
+       tree resets to not stalled, and the minimum reset length covers the
+       tree and the pipeline flush.
+     - top testbench run ``resets`` (``rst_n`` with ``tready`` low, from a random start, after a scan-shift sequence) and tile run ``reset``
+   * - 7
+     - A configuration reset alone changed the tile rotation and the scales
+       under traffic, and the mixer's lane order was lost.
+     - medium
+     - The pixel path's configuration is in core registers that only
+       ``rst_n`` resets. Writes to them wait while ``rst_n`` is asserted.
+     - top testbench run ``registers``: ``cfg_rst_n`` alone in mid-traffic with a non-default mask and widths, then an access in the first cycle after it
+   * - 8
+     - ``scan_en`` registered at the tile boundary breaks every chain.
+     - medium
+     - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at
+       the tile boundary. ``scan_en`` is a buffered tree timed in ``shift``.
+     - scan shift simulation through every chain at the top with the tiles in place: not written yet, open
+   * - 9
+     - The ``cfg_clk`` tree was not matched to the ``clk`` tree, so each
+       crossing missed hold at FF by 80 to 100 ps and lost 275 ps of setup at
+       SS.
+     - medium
+     - ``cfg_clk`` gets the same insertion target as ``clk``, and the skew at
+       the crossing registers is held within 30 ps at SS and FF.
+     - flat timing at SS and FF with the inter-clock skew at the crossing registers: not run yet, open
+   * - 10
+     - The SRAM's typical-only view needs a 10% derate, and its 50 ps input
+       hold fails at FF with a flop beside it.
+     - medium
+     - The constraints derate the SRAMs by 10%. Each SRAM clock pin is tapped
+       about 60 ps early, and a 10 um strip on each pin side is kept for the
+       remaining hold cells.
+     - sign-off timing at the top (sdc and hold at FF): the early run passes the derate items; hold at FF waits for the routed top, open
+   * - 11
+     - The IR-drop split starved the top, which read 2.7% against a 2.0%
+       share.
+     - medium
+     - The split is 2.4% at the top and 0.6% in the tile, with bumps modelled
+       as pad-sized sources, one over each buffer pair.
+     - sign-off ir at both levels: waits for the routed levels, open
+   * - 12
+     - A receiver that raises ``tready`` only after it sees ``tvalid`` hangs
+       the block, because a stall derived from ``tready`` alone freezes an
+       empty pipeline.
+     - high
+     - The stall is requested only when the output queue's fill reaches the
+       beats in flight, so it is raised only while a beat waits.
+     - top testbench run ``backpressure``: a receiver that raises ``tready`` only after ``tvalid``
+   * - 13
+     - ``rst_n`` alone during a ``FEATHER_WIDTH`` write left the AXI4-Lite
+       write unanswered, and a minimum-length ``cfg_rst_n`` during a divide let
+       the old completion answer the next write.
+     - medium
+     - An access that ``rst_n`` interrupts is answered with SLVERR. After
+       ``cfg_rst_n`` the slave takes no new access until the core has finished
+       the old one.
+     - top testbench run ``access_resets``: each reset in each cycle of a transfer, including a ``FEATHER_WIDTH`` write with the divider running
+   * - 14
+     - After ``rst_n`` in mid-list, the loader took a segment beat for a
+       header, drew a garbage bin or used tile 0's turn, and displaced every
+       later bin's lane.
+     - medium
+     - Bit 127 marks a header. A beat without it where a header is expected
+       starts a fragment, which is dropped up to ``tlast`` without a tile's
+       turn.
+     - top testbench run ``malformed``: ``rst_n`` at every beat position of a list, then the next list on the lowest enabled tile

@@ -1,0 +1,149 @@
+Taree-SDM implementation plan
+=============================
+
+The block is hardened in two levels. The tile partition ``sdm_tile`` is built
+once and placed eight times, as ``u_tile_0`` to ``u_tile_7``, in the top
+``taree_sdm``. The top also holds the eight segment buffers and its own control
+logic. Both levels are signed off on ASAP7 at 943 ps.
+
+Sizes
+-----
+
+The trial estimate is 0.14 um2 a cell, taps included.
+
+.. table::
+
+   ========== ================ ============ ============== ==========================
+   level      planned cells    cell area    utilization    core
+   ========== ================ ============ ============== ==========================
+   tile       28,000           3,920 um2    58%            6,760 um2, 92 x 74 um
+   top        17,000 own       2,380 um2    53%            see below, 445 x 297 um
+   ========== ================ ============ ============== ==========================
+
+At the top, utilization counts the standard cells, the eight SRAMs
+(16.72 x 84 um each, 11,236 um2) and the eight tile outlines (54,464 um2) over
+the core area less the monitor keep-out. That is 68,080 um2 of content. At 53%
+it needs 128,450 um2 outside the keep-out, and with the keep-out at 3% of the
+outline the outline is 132,430 um2, or 445.7 x 297.1 um at 1.5:1. All levels
+together are 241,000 cells as placed (8 x 28,000 + 17,000).
+
+The outlines are fixed at RTL freeze from the measured cell areas. The
+project's floorplan check measures these utilizations, because the sign-off
+command's figure counts the whole core of one level.
+
+Top floorplan
+-------------
+
+The tiles stand in two rows of four with plain channels of 12 um between the
+tiles of a row. The north row is placed R0 and the south row MX, so every
+tile's south edge faces the central horizontal spine. Four tiles and three
+channels take 404 um of the 445 um width. The spine is 297 - 2 x 74 = 149 um
+high, enough for the 84 um SRAMs standing upright.
+
+.. code-block:: text
+
+    north: clk cfg_clk resets AXI4-Lite scan
+    +----------------------------------------------------------------+
+    |  tile0 R0      tile1 R0       tile2 R0       tile3 R0           |
+    |----------------------------------------------------------------|
+    | loader buf0 buf4 | keep-out | buf1 buf5  cfg  buf2 buf6  buf3 buf7 collector |
+    |----------------------------------------------------------------|
+    |  tile4 MX      tile5 MX       tile6 MX       tile7 MX           |
+    +----------------------------------------------------------------+
+    west: s_axis_seg                                east: m_axis_alpha
+
+The spine holds the loader at its west end, the segment buffers in pairs at
+the west edge of each tile column with their pins facing their feeders, the
+AXI4-Lite slave near the centre, the stall and reset trees, and the collector
+at the east end beside the alpha pins. Tiles t and t+4 share column t mod 4.
+
+The monitor keep-out is a square of 3% of the outline, 3,970 um2 or 63 um a
+side, centred at one third of the width (148.6 um) from the west edge and at
+mid-height. It lies in the spine under tile column 1, so no tile overlaps it.
+It has a hard placement blockage and routing blockages on M1 to M4. The write
+bus crosses it on M5 and M6, and buffers 1 and 5 stand just east of it.
+
+Segment stream pins are on the west edge (130 pins on 297 um), alpha pins on
+the east edge (129), and AXI4-Lite, clocks, resets and scan on the north edge
+(148 pins on 445 um).
+
+Tile floorplan
+--------------
+
+The tile is organised as horizontal stripes, one per segment unit, with the
+intake and staging column along the west edge and the reduction, square-root
+and alpha column along the east edge. Records arrive at the west pins near the
+south end (147 pins), so they are close to the feeder in both orientations.
+The alpha pins are on the east edge near the south end, and ``clk``,
+``rst_n``, ``stall`` and the scan pins on the south edge, facing the spine.
+
+Clocking
+--------
+
+``clk`` and ``cfg_clk`` come from one source. Each rising edge of ``cfg_clk``
+coincides with a rising edge of ``clk``, and the crossings between them are
+timed synchronously, so the block has no synchronizer. Both clocks are created
+on their ports with aligned waveforms and listed as related in the top's
+sign-off configuration.
+
+The clock enters at the north edge centre and runs down the centre channel on
+M7 to the spine, where it branches to each tile column, the buffers and the
+spine logic. The top's tree is balanced to the latency that the tile's timing
+views give at its clock pin. The SRAM clock pins join the register tree about
+60 ps ahead of their input registers, which gives the SRAMs' 50 ps input hold
+at FF (the read path and input setup have several hundred picoseconds to
+spare). A strip of about 10 um on each buffer's pin side is kept for the hold
+cells that remain. The ``cfg_clk`` tree gets the same insertion target as
+``clk`` at the top's registers, and the inter-clock skew at the crossing
+registers must stay within 30 ps at SS and FF, measured in flat timing.
+
+In ``shift`` mode the tester drives both clocks at 10 ns with ``scan_en`` high.
+In ``func`` mode ``scan_en`` is held low by case analysis. ``scan_en`` is a
+buffered tree from the north pin to each tile, timed in ``shift`` mode.
+
+Timing budgets
+--------------
+
+All port delays count from the mean clock arrival at the registers. Drivers
+are ``BUFx4_ASAP7_75t_R`` and loads 4 fF. Uncertainty is 28 ps for setup and
+8 ps for hold on every clock and mode, with 5% OCV on cells and nets and 10%
+on the SRAMs, whose Liberty has a typical view only. Setup is closed at SS
+(0.63 V, 100 C) and hold at SS and FF.
+
+.. table::
+
+   ==================== ====== ============================ ============================
+   interface            mode   input delay (min, max)       output delay (min, max)
+   ==================== ====== ============================ ============================
+   ``s_axis_seg_*``     func   0, 330 ps                    0, 330 ps
+   ``m_axis_alpha_*``   func   0, 470 ps                    0, 470 ps
+   ``s_axil_*``         func   0, 850 ps on ``cfg_clk``     0, 850 ps on ``cfg_clk``
+   ``rst_n``            func   0, 470 ps
+   ``cfg_rst_n``        func   0, 943 ps on ``cfg_clk``
+   ``scan_*``           shift  0, 2.0 ns                    0, 2.0 ns
+   any other port       any    0, 500 ps                    0, 500 ps
+   ==================== ====== ============================ ============================
+
+Tile port budgets are not locked. Every functional tile port is registered on
+both sides, so each tile port starts with 550 ps outside, which leaves about
+365 ps inside after uncertainty and derate, and is adjusted from flat timing.
+
+Power and IR drop
+-----------------
+
+A first estimate is about 210 mW in total: eight tiles near 18 mW each, 48 mW
+of SRAMs at 6 mW each, and 12 mW of top logic, about 1.6 W/mm2. The SRAM
+figures rest on the abstract fakeram model and are estimates. The 3% static
+drop is shared out as 2.4% at the top and 0.6% in the tile, since the drops of
+the two levels add. The top uses M8 and M9 for power, fed from bumps on M9
+modelled as pad-sized source points on the strap under each bump, with a bump
+over each buffer pair. M7 straps reach the tiles' M6 supply pins. Inside the
+tile the grid is M1 rails with M5 and M6 straps.
+
+Vt plan
+-------
+
+Synthesis starts with RVT for flops and clock buffers and allows LVT and SLVT
+for logic, keeping SLVT at most 35% of cells at every level. After closure the
+recovery ECO swaps cells toward RVT by slack until each level has at least 30%
+RVT, and leakage is reported at TT (0.7 V, 25 C) before and after.
