@@ -23,6 +23,9 @@ BLOCK_WORDS = 32
 ALPHAS_PER_WORD = 12
 CASES = os.path.join(HERE, "cases")
 
+# over 180 pixels from every pixel centre, so it never wins the minimum
+FAR_POINT = (-2048, -2048, 0, 0)
+
 
 def centre(n):
     return 16 * n + 8
@@ -59,13 +62,22 @@ def random_segments(rng, count):
     return segments
 
 
+def coarse_segment(ax, ay, dx, dy, exponent):
+    """Host geometry with the reciprocal rounded at a short exponent."""
+    fields = m.decode_segment(m.encode_segment(ax, ay, dx, dy))
+    length2 = dx * dx + dy * dy
+    mantissa = (2 ** (16 + exponent) + length2) // (2 * length2)
+    return m.encode_segment_fields(ax, ay, dx, dy, mantissa, exponent, fields["dot0"], fields["cross0"])
+
+
 class CaseFile:
     def __init__(self, name):
         self.name = name
         self.words = []
 
-    def add(self, count, layer, backdrop, segments, width, raw=False):
-        scale = m.scale_from_width(width)
+    def add(self, count, layer, backdrop, segments, width, raw=False, scale=None):
+        if scale is None:
+            scale = m.scale_from_width(width)
         if raw:
             records = list(segments)
         else:
@@ -87,6 +99,12 @@ class CaseFile:
         if backdrop is None:
             backdrop = backdrop_of(segments)
         self.add(len(segments), layer, backdrop, segments, width)
+
+    def add_every_slot(self, segment, layer, backdrop, width=None, scale=None, raw=False):
+        """One bin per slot 0 to 7, the segment in that slot behind far points."""
+        far = m.encode_segment(*FAR_POINT) if raw else FAR_POINT
+        for slot in range(m.MAX_SEGMENTS):
+            self.add(slot + 1, layer, backdrop, [far] * slot + [segment], width, raw=raw, scale=scale)
 
     def write(self):
         path = os.path.join(CASES, f"tile_{self.name}.hex")
@@ -214,6 +232,16 @@ def edges(rng):
     # widths at the scale's corners
     for width in (1, 16, 17, 2047):
         cases.add_shape(polygon(rng, 4, 0, 256), width)
+
+    # Rows 15 to 31 pixels below a long line put d2 between 2^23 and 2^26, and a
+    # 64-pixel feather keeps every alpha clear of its end stops.
+    cases.add_every_slot((-300, -241, 900, 0), 10, [1] * 16, width=1024)
+
+    # Every pixel but column 0 is 64 to 78 pixels off this line. The top's
+    # widths give no scale below 512, which pins such distances at the end
+    # stops, so we send scale 256 straight to the tile.
+    far_line = (-1000, -100, 0, 500)
+    cases.add_every_slot(far_line, 11, backdrop_of([far_line]), scale=256)
     return cases
 
 
@@ -245,6 +273,11 @@ def raw(rng):
         backdrop = [rng.choice((0, 0, 0, 1, -1, rng.randint(-32, 31))) for _ in range(16)]
         cases.add(count, rng.randrange(16), backdrop, records, rng.choice((16, 64, 512, 2047)),
                   raw=True)
+
+    # A reciprocal rounded at a short exponent leaves the low columns of
+    # dot*recip_m in t, where the host's rounding shifts them away.
+    for segment in (coarse_segment(227, 50, -81, 0, 0), coarse_segment(157, -21, -114, 117, 2)):
+        cases.add_every_slot(segment, 12, [0] * 16, width=64, raw=True)
     return cases
 
 
