@@ -19,27 +19,51 @@ SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 MACRO_LIBS_$(TILE) :=
 MACRO_LIBS_$(TOP) := -macro_lib $(SRAM_LIB) -macro_lib build/$(TILE)/$(TILE)_SS.lib
 
+# open tools for the GDS and the picture
+GDS_MERGE = $(PYTHON_EXE) flow/common/gds.py
+KLAYOUT_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout.db; print("klayout", klayout.db.__version__)' 2>&1 | head -1)
+PICTURE = openroad -no_init -no_splash -exit
+PICTURE_VERSION := $(shell openroad -version 2>&1 | head -1)
+
 MEASURE = /usr/bin/time -f '%e s wall, %U s user, %M kB peak' -o
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all tile top synth-tile floorplan-tile scan-tile place-tile views-tile \
-    synth-top floorplan-top scan-top place-top clean-tile clean-top FORCE
+.PHONY: all tile top synth-tile floorplan-tile scan-tile place-tile clock-tile groute-tile \
+    route-tile eco-tile fill-tile final-tile gds-tile views-tile picture-tile \
+    synth-top floorplan-top scan-top place-top clock-top groute-top route-top eco-top \
+    fill-top final-top gds-top picture-top clean-tile clean-top FORCE
 
 all: tile
 
-tile: place-tile
+tile: gds-tile views-tile picture-tile
 synth-tile: build/$(TILE)/1_synth.v
 floorplan-tile: build/$(TILE)/2_floorplan.odb
 scan-tile: build/$(TILE)/3_scan.odb
 place-tile: build/$(TILE)/4_place.odb
+clock-tile: build/$(TILE)/5_1_clock.odb
+groute-tile: build/$(TILE)/5_2_groute.odb
+route-tile: build/$(TILE)/5_3_route.odb
+eco-tile: build/$(TILE)/5_4_eco.odb
+fill-tile: build/$(TILE)/5_5_fill.odb
+final-tile: build/$(TILE)/6_final.odb
+gds-tile: build/$(TILE)/6_final.gds
 views-tile: $(TILE_VIEWS)
+picture-tile: build/$(TILE)/layout.png
 
-top: place-top
+top: gds-top picture-top
 synth-top: build/$(TOP)/1_synth.v
 floorplan-top: build/$(TOP)/2_floorplan.odb
 scan-top: build/$(TOP)/3_scan.odb
 place-top: build/$(TOP)/4_place.odb
+clock-top: build/$(TOP)/5_1_clock.odb
+groute-top: build/$(TOP)/5_2_groute.odb
+route-top: build/$(TOP)/5_3_route.odb
+eco-top: build/$(TOP)/5_4_eco.odb
+fill-top: build/$(TOP)/5_5_fill.odb
+final-top: build/$(TOP)/6_final.odb
+gds-top: build/$(TOP)/6_final.gds
+picture-top: build/$(TOP)/layout.png
 
 # Input stamps: the checksums of a stage's inputs and tools. A stamp is only
 # rewritten when they change, so a stage reruns on new content, never on a
@@ -65,7 +89,32 @@ build/%/3_scan.inputs: build/%/2_floorplan.odb $(COMMON_LAYOUT) flow/common/scan
 build/%/4_place.inputs: build/%/3_scan.odb $(COMMON_LAYOUT) flow/common/place.tcl \
     flow/common/scan_stitch.tcl flow/common/checks.tcl flow/%/eco.tcl constraints/%.func.sdc FORCE
 	$(call stamp,$(LAYOUT_VERSION))
-build/$(TOP)/2_floorplan.inputs build/$(TOP)/4_place.inputs: $(TILE_VIEWS)
+MODES = constraints/%.func.sdc constraints/%.shift.sdc
+build/%/5_1_clock.inputs: build/%/4_place.odb $(COMMON_LAYOUT) flow/common/clock.tcl \
+    flow/%/clock.tcl flow/common/checks.tcl $(MODES) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+build/%/5_2_groute.inputs: build/%/5_1_clock.odb $(COMMON_LAYOUT) flow/common/groute.tcl \
+    flow/common/checks.tcl $(MODES) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+build/%/5_3_route.inputs: build/%/5_2_groute.odb $(COMMON_LAYOUT) flow/common/route.tcl \
+    flow/common/routed_reports.tcl $(MODES) FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(ROUTE_THREADS))
+build/%/5_4_eco.inputs: build/%/5_3_route.odb $(COMMON_LAYOUT) flow/common/eco_route.tcl \
+    flow/%/eco_route.tcl flow/common/routed_reports.tcl $(MODES) FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(ROUTE_THREADS))
+build/%/5_5_fill.inputs: build/%/5_4_eco.odb $(COMMON_LAYOUT) flow/common/fill.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+build/%/6_final.inputs: build/%/5_5_fill.odb $(COMMON_LAYOUT) flow/common/final.tcl \
+    flow/common/routed_reports.tcl $(MODES) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+build/%/6_final.gds.inputs: build/%/6_final.def flow/common/gds.py FORCE
+	$(call stamp,$(KLAYOUT_VERSION) $(GDS_MERGE))
+build/%/layout.inputs: build/%/6_final.def flow/common/picture.tcl FORCE
+	$(call stamp,$(PICTURE_VERSION) $(PICTURE))
+build/$(TOP)/2_floorplan.inputs build/$(TOP)/4_place.inputs build/$(TOP)/5_1_clock.inputs \
+    build/$(TOP)/5_2_groute.inputs build/$(TOP)/5_3_route.inputs build/$(TOP)/5_4_eco.inputs \
+    build/$(TOP)/6_final.inputs: $(TILE_VIEWS)
+build/$(TOP)/6_final.gds.inputs: build/$(TILE)/6_final.gds
 build/$(TILE)/views_%.inputs: build/$(TILE)/$(TILE_VIEW_STAGE).odb flow/common/setup.tcl \
     flow/$(TILE)/setup.tcl flow/common/views.tcl constraints/$(TILE).func.sdc FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(TILE_VIEW_STAGE))
@@ -76,7 +125,7 @@ build/%/1_synth.v: build/%/1_synth.inputs
 	    $(RTL_$*) $(MACRO_LIBS_$*) > build/$*/1_synth.log 2>&1 || { tail -20 build/$*/1_synth.log; exit 1; }
 
 # layout stages: run flow/common/STAGE.tcl for the block, log and time it
-layout = BLOCK=$(1) $(MEASURE) build/$(1)/$(3).time $(LAYOUT) flow/common/$(2).tcl \
+layout = BLOCK=$(1) LAYOUT_THREADS=$(LAYOUT_THREADS) $(MEASURE) build/$(1)/$(3).time $(LAYOUT) flow/common/$(2).tcl \
     > build/$(1)/$(3).log 2>&1 || { tail -20 build/$(1)/$(3).log; exit 1; }
 
 build/%/2_floorplan.odb: build/%/2_floorplan.inputs
@@ -85,6 +134,30 @@ build/%/3_scan.odb: build/%/3_scan.inputs
 	$(call layout,$*,scan_swap,3_scan)
 build/%/4_place.odb: build/%/4_place.inputs
 	$(call layout,$*,place,4_place)
+build/%/5_1_clock.odb: build/%/5_1_clock.inputs
+	$(call layout,$*,clock,5_1_clock)
+build/%/5_2_groute.odb: build/%/5_2_groute.inputs
+	$(call layout,$*,groute,5_2_groute)
+build/%/5_3_route.odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
+build/%/5_3_route.odb: build/%/5_3_route.inputs
+	$(call layout,$*,route,5_3_route)
+build/%/5_4_eco.odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
+build/%/5_4_eco.odb: build/%/5_4_eco.inputs
+	$(call layout,$*,eco_route,5_4_eco)
+build/%/5_5_fill.odb: build/%/5_5_fill.inputs
+	$(call layout,$*,fill,5_5_fill)
+build/%/6_final.odb build/%/6_final.def &: build/%/6_final.inputs
+	$(call layout,$*,final,6_final)
+
+# GDS: the routed DEF over the cells' layouts, and the tiles' at the top
+build/%/6_final.gds: build/%/6_final.gds.inputs
+	BLOCK=$* $(MEASURE) build/$*/6_final_gds.time $(GDS_MERGE) build/$*/6_final.def $@ \
+	    > build/$*/6_final_gds.log 2>&1 || { tail -20 build/$*/6_final_gds.log; exit 1; }
+
+# layout picture, drawn from the DEF
+build/%/layout.png: build/%/layout.inputs
+	BLOCK=$* QT_QPA_PLATFORM=offscreen $(PICTURE) flow/common/picture.tcl \
+	    > build/$*/layout_png.log 2>&1 || { tail -20 build/$*/layout_png.log; exit 1; }
 
 # tile views for the top, one corner a session
 build/$(TILE)/$(TILE)_SS.lib build/$(TILE)/$(TILE).lef &: build/$(TILE)/views_SS.inputs
@@ -98,3 +171,8 @@ clean-top:
 	rm -rf build/$(TOP)
 
 FORCE:
+
+# Checks, sign-off and CI
+include tools/equivalence.mk
+-include checks/checks.mk
+include project.mk

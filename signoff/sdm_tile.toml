@@ -37,3 +37,10 @@ input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# The segment record's bits 126:121 are zero on input and ignored, and the
+# header marker (bit 127) reaches the tile as rec_header, so these pins have no load.
+[[allow]]
+what = "unread_input"
+names = ["rec_data[121]", "rec_data[122]", "rec_data[123]", "rec_data[124]", "rec_data[125]", "rec_data[126]", "rec_data[127]"]
+reason = "bits 126:121 of every record are zero and ignored, and the marker is carried by rec_header"

@@ -109,9 +109,16 @@ foreach inst [$block getInsts] {
 set report [open $build_dir/${stage}_checks.rpt w]
 puts $report [format "cells          %d (flops %d, clock gates %d, SLVT %.1f%%)" $logic $flops $gates $slvt_share]
 puts $report [format "utilization    %.1f%% of %.1f um2 core" [expr {100 * $placed_um2 / $core_um2}] $core_um2]
-puts $report [format "setup wns      %.1f ps" [worst_slack -max]]
-puts $report [format "setup tns      %.1f ps" [total_negative_slack -max]]
-puts $report [format "hold wns       %.1f ps" [worst_slack -min]]
+if {[info exists ::scenes_loaded]} {
+    foreach scene $scenes {
+        puts $report [format "%-14s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+} else {
+    puts $report [format "setup wns      %.1f ps" [worst_slack -max]]
+    puts $report [format "setup tns      %.1f ps" [total_negative_slack -max]]
+    puts $report [format "hold wns       %.1f ps" [worst_slack -min]]
+}
 foreach failure $failures { puts $report "FAIL $failure" }
 if {![llength $failures]} { puts $report "all checks passed" }
 close $report

@@ -21,6 +21,67 @@ write_db $build_dir/4_1_global.odb
 # scan chains
 source flow/common/scan_stitch.tcl
 
+# A spot in the core's top row, in the gap between hardened blocks
+# nearest the port's x.
+proc north_spot {port} {
+    global block dbu
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set top [expr {[$core yMax] - [$site getHeight]}]
+    set gaps [list [list [$core xMin] [$core xMax]]]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMax] <= $top} continue
+        set cut {}
+        foreach gap $gaps {
+            lassign $gap xa xb
+            if {[$box xMax] <= $xa || [$box xMin] >= $xb} {
+                lappend cut $gap
+                continue
+            }
+            if {[$box xMin] > $xa} { lappend cut [list $xa [$box xMin]] }
+            if {[$box xMax] < $xb} { lappend cut [list [$box xMax] $xb] }
+        }
+        set gaps $cut
+    }
+    lassign [pin_xy $port] px py
+    set best {}
+    foreach gap $gaps {
+        lassign $gap xa xb
+        if {$xb - $xa < 2 * $dbu} continue
+        set x [expr {max($xa + $dbu, min($xb - 2 * $dbu, $px))}]
+        if {![llength $best] || abs($x - $px) < abs([lindex $best 0] - $px)} {
+            set best [list $x $top]
+        }
+    }
+    return $best
+}
+
+# Moves a register to the core's top edge near its port.
+proc place_at_port {inst port} {
+    set spot [north_spot $port]
+    if {![llength $spot]} {
+        error "no room on the north edge for [$inst getName]"
+    }
+    $inst setLocation {*}$spot
+    $inst setPlacementStatus PLACED
+}
+
+# input registers beside their ports
+foreach {port pattern} $port_registers {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            place_at_port $inst [$block findBTerm $port]
+            incr found
+        }
+    }
+    if {!$found} {
+        error "no register $pattern for port $port"
+    }
+}
+
 # port buffers and electrical repair
 # scan_en is a constant in this mode, and repair_design leaves such a port as
 # one net to every SE pin unless -case_ports asks for its tree.

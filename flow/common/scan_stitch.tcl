@@ -91,6 +91,28 @@ dict for {clock chains} $scan_chains {
         error "scan: $count chains on $clock but [llength $tails] block chains to close them"
     }
 
+    # Behind a hardened block's chain the path to scan_out would cross the
+    # whole block, which the port budget can't take. Such a chain ends instead
+    # on the free flop nearest its scan_out pin, at the north side of the spine.
+    set closers [lrepeat $count {}]
+    if {[llength $tails]} {
+        foreach chain $chains position [lsearch -all $chains *] {
+            lassign [pin_xy [$block findBTerm "scan_out\[$chain\]"]] px py
+            set nearest {}
+            set distance {}
+            for {set index 0} {$index < [llength $members]} {incr index} {
+                lassign [lindex $members $index] x y
+                set gap [expr {abs($x - $px) + abs($y - $py)}]
+                if {$distance eq {} || $gap < $distance} {
+                    set nearest $index
+                    set distance $gap
+                }
+            }
+            lset closers $position [lindex $members $nearest 2]
+            set members [lreplace $members $nearest $nearest]
+        }
+    }
+
     # shares
     # Each chain gets the flops nearest the hardened block's chain that closes
     # it, up to an even share; without blocks the flops are cut into slices
@@ -129,7 +151,7 @@ dict for {clock chains} $scan_chains {
         }
     }
 
-    foreach chain $chains share $shares tail [expr {[llength $tails] ? $tails : [lrepeat $count {}]}] {
+    foreach chain $chains share $shares closer $closers tail [expr {[llength $tails] ? $tails : [lrepeat $count {}]}] {
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
 
@@ -145,13 +167,31 @@ dict for {clock chains} $scan_chains {
                 lappend columns [list $column [expr {$column % 2 ? -$y : $y}] [lindex $member 2]]
             }
             set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $columns]] { lindex $entry 2 }]
-            lassign [pin_xy $scan_in] px py
-            set first [lindex $order 0]
-            set last [lindex $order end]
-            lassign [pin_xy [$first findITerm SI]] fx fy
-            lassign [pin_xy [$last findITerm SI]] lx ly
-            if {abs($px - $lx) + abs($py - $ly) < abs($px - $fx) + abs($py - $fy)} {
-                set order [lreverse $order]
+            if {[llength $tail]} {
+                # The columns are cut open after the flop nearest the block's
+                # chain, so that the share ends beside it.
+                lassign $tail inst index
+                lassign [pin_xy [$inst findITerm "scan_in\[$index\]"]] ax ay
+                set nearest 0
+                set distance {}
+                for {set position 0} {$position < [llength $order]} {incr position} {
+                    lassign [pin_xy [[lindex $order $position] findITerm SI]] fx fy
+                    set gap [expr {abs($fx - $ax) + abs($fy - $ay)}]
+                    if {$distance eq {} || $gap < $distance} {
+                        set nearest $position
+                        set distance $gap
+                    }
+                }
+                set order [concat [lrange $order [expr {$nearest + 1}] end] [lrange $order 0 $nearest]]
+            } else {
+                lassign [pin_xy $scan_in] px py
+                set first [lindex $order 0]
+                set last [lindex $order end]
+                lassign [pin_xy [$first findITerm SI]] fx fy
+                lassign [pin_xy [$last findITerm SI]] lx ly
+                if {abs($px - $lx) + abs($py - $ly) < abs($px - $fx) + abs($py - $fy)} {
+                    set order [lreverse $order]
+                }
             }
         }
 
@@ -175,6 +215,11 @@ dict for {clock chains} $scan_chains {
             set net [net_of [$inst findITerm "scan_out\[$index\]"] "[$inst getName]_scan_out_$index"]
             lappend cells "[$inst getName]/scan_in\[$index\]"
         }
+        if {$closer ne ""} {
+            [$closer findITerm SI] connect $net
+            set net [net_of [$closer findITerm QN] "scan_q_[$closer getId]"]
+            lappend cells [string map {\\ ""} [$closer getName]]
+        }
 
         # the RTL ties scan_out low
         set old [$scan_out getNet]
@@ -183,8 +228,9 @@ dict for {clock chains} $scan_chains {
             $scan_out connect $net
             drop_tie $old
         }
-        lappend report [list $chain $clock [llength $order] $cells [$scan_in getName] [$scan_out getName]]
-        puts [format "scan chain %2d on %-8s %5d flops%s" $chain $clock [llength $order] \
+        set length [expr {[llength $order] + ($closer ne "")}]
+        lappend report [list $chain $clock $length $cells [$scan_in getName] [$scan_out getName]]
+        puts [format "scan chain %2d on %-8s %5d flops%s" $chain $clock $length \
             [expr {[llength $tail] ? " and [[lindex $tail 0] getName] chain [lindex $tail 1]" : ""}]]
     }
 }

@@ -7,7 +7,11 @@ if {[info exists ::env(BUILD_DIR)]} {
 }
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
-set_thread_count 4
+set threads 4
+if {[info exists ::env(LAYOUT_THREADS)]} {
+    set threads $::env(LAYOUT_THREADS)
+}
+set_thread_count $threads
 
 source flow/$block_name/setup.tcl
 if {[info exists ::env(FUNC_SDC)]} {
@@ -31,7 +35,7 @@ proc liberty_files {corner} {
 
 # Reads an SDC and stops at any query in it that finds nothing, which OpenSTA
 # would only warn about before dropping the constraint.
-proc read_constraints {sdc} {
+proc read_constraints {sdc args} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
     foreach query $queries {
         rename ::$query ::loose_$query
@@ -43,7 +47,7 @@ proc read_constraints {sdc} {
             return $found
         }]
     }
-    set failed [catch {read_sdc $sdc} message]
+    set failed [catch {read_sdc {*}$args $sdc} message]
     foreach query $queries {
         rename ::$query {}
         rename ::loose_$query ::$query
@@ -61,3 +65,41 @@ if {[info exists ::env(CORNER)]} {
 foreach file [liberty_files $corner] { read_liberty $file }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_R DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Timing scenes of the stages from the clock tree on: both modes at SS and FF.
+# The FF views come in after the SS ones, so cells keep the SS pins and
+# functions and each scene takes its own delays.
+set scenes {func_SS func_FF shift_SS shift_FF}
+proc timing_scenes {} {
+    global func_sdc shift_sdc
+    foreach file [liberty_files FF] { read_liberty $file }
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach corner {SS FF} {
+            define_scene ${mode}_$corner -mode $mode -liberty [liberty_files $corner]
+        }
+    }
+    # The scenes come first, since the SDC measures the tree's arrival in them.
+    read_constraints $func_sdc -mode func
+    read_constraints $shift_sdc -mode shift
+    set_scene func_SS
+    set ::scenes_loaded 1
+}
+
+# The SDCs again, so that port budgets count from the built tree.
+proc follow_tree {} {
+    global func_sdc shift_sdc
+    set ::clock_tree_built 1
+    read_constraints $func_sdc -mode func
+    read_constraints $shift_sdc -mode shift
+    set_scene func_SS
+}
+
+# Wire estimates, with clock wires on M5: the platform's clock default of about
+# 51 ohm/um, against 19 on M5, would build a deeper tree than routing needs.
+proc wire_estimates {} {
+    global platform_dir signal_layers clock_layers
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}

@@ -1,9 +1,5 @@
 # sdm_tile clock tree, sourced by the clock-tree stage on the placed tile
 
-# Clock wires are estimated on M5. The platform's clock default of about
-# 51 ohm/um, against 19 on M5, would build a deeper tree than routing needs.
-set_wire_rc -clock -layer M5
-
 # Flops and clock buffers stay RVT. The skew bound keeps the port registers
 # within the 30 ps of the mean arrival that sign-off allows on ASAP7.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}

@@ -110,13 +110,18 @@ set_io_pin_constraint -pin_names [port_names {^alpha_}] -region right:$y0-$pin_r
 set_io_pin_constraint -pin_names [port_names {^(clk|rst_n|stall|scan_)}] -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5
 
-# supply grid: M1 rails, M5 and M6 straps, pins on M6 for the top's M7
+# supply grid: M1 and M2 rails, M5 and M6 straps, pins on M6 for the top's M7
+# The M2 rails carry half the row current, which the 0.6% drop budget needs.
+# They also take the M1-M5 via stacks, whose V1 arrays broke the deck's V1
+# corner spacing (V1.S.3) against the cells' and the router's V1.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid core_grid -layers {M1 M5}
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}

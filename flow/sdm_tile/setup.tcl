@@ -2,6 +2,7 @@
 
 set top_module sdm_tile
 set func_sdc constraints/sdm_tile.func.sdc
+set shift_sdc constraints/sdm_tile.shift.sdc
 set macro_lefs {}
 set macro_libs {}
 
@@ -24,5 +25,16 @@ set scan_chains {clk {0 1}}
 
 # placement
 set place_density 0.66
+set port_registers {}
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# clock tree and repair
+# Flat timing read hold inside a block 4 to 6 ps worse than the block alone,
+# so the tile keeps 10 ps of hold in hand.
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+set route_gate 20

@@ -2,6 +2,7 @@
 
 set top_module taree_sdm
 set func_sdc constraints/taree_sdm.func.sdc
+set shift_sdc constraints/taree_sdm.shift.sdc
 set sram_lib $platform_dir/lib/NLDM/fakeram_256x128.lib
 set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef build/sdm_tile/sdm_tile.lef]
 # The SRAM has a typical view only, which stands in at every corner.
@@ -35,5 +36,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
 # placement
 set place_density 0.62
+# The reset pin comes down over the north tiles, so its input register goes to
+# the north edge beside it and the tree takes the cycle to the spine.
+set port_registers {rst_n u_reset.rst_n_input*}
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# clock tree and repair
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+set route_gate 20

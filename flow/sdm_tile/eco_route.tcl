@@ -1,0 +1,1 @@
+# sdm_tile fixes on the routed tile, sourced inside the ECO's incremental route

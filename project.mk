@@ -1,0 +1,39 @@
+# Verification, sign-off and CI targets. The flow's targets are above in the
+# Makefile; the tools' command lines are in tools/.
+
+SIGNOFF := signoff
+SIGNOFF_OUT := build/signoff
+
+.PHONY: model-test function-tile function-top early-tile early-top ci
+
+# reference model self-test
+model-test:
+	python3 model/test_model.py
+
+# testbench, coverage and mutants on the RTL
+function-tile:
+	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_$(TILE)
+function-top:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_$(TOP)
+
+# constraints and taps before routing: the tile on its placed layout, the top on
+# its synthesized netlist, read with tile views from the placed tile
+early-tile: build/$(TILE)/4_place.odb
+	$(SIGNOFF) run signoff/$(TILE).toml --early build/$(TILE)/4_place.def --out $(SIGNOFF_OUT)/early_$(TILE)
+early-top:
+	$(MAKE) TILE_VIEW_STAGE=4_place synth-top
+	$(SIGNOFF) run signoff/$(TOP).toml --early build/$(TOP)/1_synth.v --out $(SIGNOFF_OUT)/early_$(TOP)
+
+# Each step runs even when an earlier one failed, so one CI run shows every miss.
+CI_STEPS := model-test function-tile function-top place-tile check-floorplan-tile \
+    check-floorplan-fault equiv-tile equiv-tile-fault early-tile early-top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
