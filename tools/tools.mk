@@ -5,5 +5,8 @@ SYNTHESIS = gatesyn tools/synth.tcl
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>&1 | head -1)
 
 # layout: one stage script of flow/, run from the project root with BLOCK set
-LAYOUT = laypnr -threads 4 -exit
+# Detailed routing and the routed ECO take up to 8 threads, the other stages 4.
+LAYOUT_THREADS = 4
+ROUTE_THREADS = 8
+LAYOUT = laypnr -threads $(LAYOUT_THREADS) -exit
 LAYOUT_VERSION := $(shell laypnr -version 2>&1 | head -1)
