@@ -8,7 +8,7 @@ module sdm_collector
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_n_input,
+  input  logic         rst_n_port,
   input  logic [7:0]   lane_valid,
   input  logic [7:0]   lane_start,
   input  logic [79:0]  lane_alpha,
@@ -37,8 +37,11 @@ module sdm_collector
   logic         shown;
   logic [95:0]  beat;
   logic         beat_valid;
-  logic [95:0]  head;
   logic [FILL_BITS-1:0] fill_kept;
+  logic [FILL_BITS-1:0] fill_next;
+  logic         transfer;
+  logic [7:0]   show_head;
+  logic [7:0]   show_second;
   logic [3:0]   head_lanes;
 
   // lane registers
@@ -66,13 +69,19 @@ module sdm_collector
   // taken: the beat shown in the previous cycle was transferred at the last edge
   assign taken = ready_q && shown_q;
   assign fill_kept = fill - FILL_BITS'(taken);
-  assign shown = rst_n_input && (fill_kept != '0);
-  assign head = taken ? queue[1] : queue[0];
+  assign fill_next = fill_kept + FILL_BITS'(beat_valid);
+  assign transfer = m_axis_alpha_tready && shown;
+
+  // The port selects come straight from registers, one copy per lane, so the
+  // output path is a single gate. rst_n_port clears them from the first reset
+  // edge.
+  assign shown = show_head[0] || show_second[0];
 
   always_comb begin
     m_axis_alpha_tdata = 128'd0;
     for (int lane = 0; lane < 8; lane++) begin
-      m_axis_alpha_tdata[16 * lane +: 12] = shown ? head[12 * lane +: 12] : 12'd0;
+      m_axis_alpha_tdata[16 * lane +: 12] = (queue[0][12 * lane +: 12] & {12{show_head[lane]}})
+                                          | (queue[1][12 * lane +: 12] & {12{show_second[lane]}});
     end
   end
 
@@ -84,10 +93,14 @@ module sdm_collector
       fill <= '0;
       ready_q <= 1'b0;
       shown_q <= 1'b0;
+      show_head <= 8'd0;
+      show_second <= 8'd0;
     end else begin
-      fill <= fill_kept + FILL_BITS'(beat_valid);
+      fill <= fill_next;
       ready_q <= m_axis_alpha_tready;
       shown_q <= shown;
+      show_head <= {8{rst_n_port && !transfer && (fill_next != '0)}};
+      show_second <= {8{rst_n_port && transfer && (32'(fill_next) >= 2)}};
     end
   end
 

@@ -111,7 +111,6 @@ module sdm_core_regs (
       acknowledge <= 1'b0;
       dividing <= 1'b0;
       response_error <= 1'b0;
-      response_data <= 32'd0;
     end else begin
       core_ready <= 1'b1;
       if (!request) begin
@@ -127,7 +126,6 @@ module sdm_core_regs (
           acknowledge <= 1'b1;
         end
         response_error <= request_write ? write_error : read_error;
-        response_data <= request_write ? 32'd0 : read_value;
       end else if (dividing && divider_done) begin
         dividing <= 1'b0;
         acknowledge <= 1'b1;
@@ -135,6 +133,12 @@ module sdm_core_regs (
         acknowledge <= 1'b0;
         busy <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      response_data <= request_write ? 32'd0 : read_value;
     end
   end
 

@@ -1,9 +1,9 @@
-// Feeder: streams one queued list from the segment buffer into its tile for each
-// request. A rise of rec_ready that finds a full slot reserves the buffer, waits
-// HOLD_LEAD cycles and reads words MAX_SEGMENTS down to 0 on consecutive cycles,
-// so the header goes last. The burst sequencer runs on a clock that the column
-// stall closes one cycle ahead of the tile's freeze, and the capture register
-// runs free, so no read is in flight when the freeze lands.
+// Feeder: streams the oldest full slot of the segment buffer into its tile, once
+// per high period of rec_ready. It reserves the buffer, waits HOLD_LEAD cycles
+// and reads words MAX_SEGMENTS down to 0 on consecutive cycles, so the header
+// goes last. The burst sequencer runs on a clock that the column stall closes
+// one cycle ahead of the tile's freeze, and the capture register runs free, so
+// no read is in flight when the freeze lands.
 module sdm_feeder
   import sdm_pkg::*;
 (
@@ -122,6 +122,8 @@ module sdm_feeder
   end
 
   // capture register, outside the stall
+  // While stall_q is high the tile's input register is frozen, so a captured
+  // record stays here until the tile takes it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_done <= 1'b0;

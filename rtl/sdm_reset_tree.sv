@@ -5,10 +5,10 @@ module sdm_reset_tree #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  output logic              rst_n_input,
   output logic [LEAVES-1:0] rst_n_leaf
 );
 
+  logic                rst_n_input;
   logic [BRANCHES-1:0] branch_q;
 
   always_ff @(posedge clk) begin
@@ -19,7 +19,7 @@ module sdm_reset_tree #(
     branch_q <= {BRANCHES{rst_n_input}};
   end
 
-  // each leaf hangs off the branch that serves its share of the floorplan
+  // leaves spread evenly over the branches
   always_ff @(posedge clk) begin
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
       rst_n_leaf[leaf] <= branch_q[(leaf * BRANCHES) / LEAVES];

@@ -2,9 +2,7 @@
 // alpha collector and the AXI4-Lite registers. The tiles stand in two rows of
 // four, and tiles t and t+4 share tile column t mod 4, which has its own write
 // bus stage, stall register and reset leaf.
-module taree_sdm
-  import sdm_pkg::*;
-(
+module taree_sdm (
   input  logic         clk,
   input  logic         cfg_clk,
   input  logic         rst_n,
@@ -47,10 +45,8 @@ module taree_sdm
   localparam int LEAVES = 15;
 
   logic [LEAVES-1:0] rst_n_leaf;
-  logic              rst_n_input;
   logic              cfg_rst_n_leaf;
-  logic              cfg_rst_n_input;
-  logic              unused_signals;
+  logic              unused_scan_in;
   logic [3:0]        rst_n_column;
 
   logic              bus_valid [4];
@@ -103,7 +99,6 @@ module taree_sdm
   ) u_reset (
     .clk         (clk),
     .rst_n       (rst_n),
-    .rst_n_input (rst_n_input),
     .rst_n_leaf  (rst_n_leaf)
   );
 
@@ -113,7 +108,6 @@ module taree_sdm
   ) u_cfg_reset (
     .clk         (cfg_clk),
     .rst_n       (cfg_rst_n),
-    .rst_n_input (cfg_rst_n_input),
     .rst_n_leaf  (cfg_rst_n_leaf)
   );
 
@@ -599,13 +593,13 @@ module taree_sdm
 
   // the cfg_clk chain is stitched in layout
   assign scan_out[16] = 1'b0;
-  assign unused_signals = ^{scan_in[16], cfg_rst_n_input};
+  assign unused_scan_in = scan_in[16];
 
   // alpha stream
   sdm_collector u_collector (
     .clk                 (clk),
     .rst_n               (rst_n_leaf[LEAF_COLLECTOR]),
-    .rst_n_input         (rst_n_input),
+    .rst_n_port          (rst_n),
     .lane_valid          (alpha_valid),
     .lane_start          (alpha_start),
     .lane_alpha          (alpha_value),
