@@ -241,9 +241,13 @@ The alpha collector writes every beat that has a valid lane into an output
 queue. The queue drives ``m_axis_alpha``. The stall request is raised when the
 queue's fill reaches the point at which the beats still in flight would fill
 it, so a stall is only ever requested while a beat is waiting at the output.
-The request reaches the feeders, the tiles and the collector with one fixed
-delay of S = 3 cycles, and freezes them through their clock gates. The loader
-is outside the stall. With ``tready`` held high the queue never fills and the
+The request reaches the feeders and the tiles with one fixed delay of
+S = 3 cycles, and freezes them through their clock gates. The loader is
+outside the stall, and so is the collector: a tile's output register drops
+``alpha_valid`` in its frozen cycles, so the lane registers take every valid
+pixel once. The queue is 7 beats deep. The stall is requested at a fill of 2,
+and up to 5 more beats can still arrive (the three stall stages, the tile's
+output register and the lane register). With ``tready`` held high the queue never fills and the
 pipeline never stalls. A receiver that waits for ``tvalid`` before raising
 ``tready`` is served, since an empty queue never stalls the pipeline.
 
