@@ -14,7 +14,7 @@ model-test:
 function-tile:
 	$(SIGNOFF) run signoff/$(TILE).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_$(TILE)
 function-top:
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_$(TOP)
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_$(TOP)
 
 # constraints and taps before routing: the tile on its placed layout, the top on
 # its synthesized netlist, read with tile views from the placed tile

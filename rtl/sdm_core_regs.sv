@@ -151,7 +151,6 @@ module sdm_core_regs (
       width_index <= 4'd0;
       for (int layer = 0; layer < 16; layer++) begin
         width[layer] <= 11'd16;
-        scales[16 * layer +: 16] <= 16'hFFFF;
       end
     end else begin
       if (take && request_write && (request_address == TILE_ENABLE) && request_strobe[0]) begin
@@ -162,7 +161,20 @@ module sdm_core_regs (
       end
       if (dividing && divider_done) begin
         width[width_index] <= pending_width;
-        scales[16 * width_index +: 16] <= divider_scale;
+      end
+    end
+  end
+
+  // scale table
+  // Each layer's slice has its own compare and a constant part select. A write
+  // through a variable part select came out of the mutation tool's reading as an
+  // out-of-range select, which zeroed the scale.
+  for (genvar layer = 0; layer < 16; layer++) begin : g_scale
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        scales[16 * layer +: 16] <= 16'hFFFF;
+      end else if (dividing && divider_done && (width_index == layer)) begin
+        scales[16 * layer +: 16] <= divider_scale;
       end
     end
   end

@@ -1,0 +1,115 @@
+Taree-SDM verification
+======================
+
+The reference model comes first. It implements the record formats, the
+arithmetic and the block's behaviour at the level of lists and registers, bit
+for bit, and the generators in ``tests/`` use it to write the expected alphas
+of every case into ``tests/cases/``. Two self-checking testbenches were written
+from the specification and the interface description, by engineers who did not
+write the RTL. Both run in Verilator as the sign-off command runs them, each run
+ending in BENCH PASS or BENCH FAIL.
+
+Tile testbench
+--------------
+
+The tile bench plays the top's feeder. It answers each rise of ``rec_ready``
+with the next bin so that the header arrives exactly ``FEED_DELAY`` unstalled
+cycles later, and drives ``stall`` and ``rst_n``. Every run checks each alpha
+against the model, the start flag, zero outputs when not valid, the latency of
+26 cycles (27 for long bins) from the header's capture, the gapless schedule
+and the cycle in which ``rec_ready`` rises.
+
+.. table::
+
+   ===================== ==========================================================
+   run                   what it adds
+   ===================== ==========================================================
+   ``basic``             hand-made bins on an idle tile, among them the long bin
+                         with a backdrop and crossings in bank 0 only
+   ``transitions``       21 bins back to back: 4 to 8, 8 to 4, 5 to 0, 0 to 5
+   ``workload``          48 random polygon bins with random widths
+   ``edges``             points, horizontal and vertical segments on centre lines,
+                         crossings at x = 0, s8.4 corners, far lines at a coarse scale
+   ``raw``               field values the host never sends: wrapped products,
+                         saturated distances, every reciprocal exponent
+   ``stall``, two seeds  random stalls in about a third of the cycles
+   ``stall_long``        long stalls on the request, the header and the last pixel
+   ``reset``             16-cycle resets mid-bin, mid-burst and with stall high
+   ``reset_random``,     random inputs from a random start, then reset
+   two seeds
+   ``idle``              bins sent late, so the tile goes idle and restarts
+   ===================== ==========================================================
+
+The twelve runs take about 2 s together.
+
+Top testbench
+-------------
+
+The top bench drives the segment stream, the alpha receiver and the
+AXI4-Lite master, and checks every lane against the model. It checks the port
+latency of every bin that reaches an idle tile against ``PORT_LATENCY`` (53 to
+56 cycles by column), the cadence of back-to-back bins, the counters, and that
+``tdata`` holds while a beat waits.
+
+.. table::
+
+   ===================================== =====================================================
+   run                                   what it adds
+   ===================================== =====================================================
+   ``workload``                          32 short bins a tile with ``tready`` high, prints
+                                         ``FIGURE gpixels_per_s``
+   ``registers``                         reset values, WSTRB, SLVERR, a write and a read
+                                         together, widths written while their layer is queued,
+                                         ``TILE_ENABLE`` and ``cfg_rst_n`` mid-traffic
+   ``bursts``                            a list at every offset of a read burst, also with one
+                                         enabled tile; ``tready`` falling and rising in each
+                                         cycle of a burst
+   ``transitions``                       8 to 4, 4 to 8, 5 to 0, 0 to 5, latency per column
+   ``malformed``                         malformed lists, fragments, ``rst_n`` at every beat
+                                         position of a list
+   ``backpressure``, two seeds           random ``tready``, a receiver that waits for
+                                         ``tvalid``
+   ``resets``                            each reset alone and both, at minimum length, from a
+                                         random start, with ``tready`` low
+   ``access_resets``                     each reset in each cycle of an AXI4-Lite transfer,
+                                         including a width write with the divider running
+   ===================================== =====================================================
+
+The nine runs take about 15 s together, and the workload gives 8.464
+Gpixel/s.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures coverage and draws mutants over the RTL. The
+tile reaches 100% of lines and 99.1% of branches, and its benches catch 29 of 30
+mutants over all modules and 20 of 20 in control logic. The branch not reached
+is the distance saturation in the segment unit, which only raw fields that put
+a segment over 256 pixels from every pixel reach. The mutant that survives
+removes the reset of the sequencer's issue counter. The counter is reloaded at
+every bin start before anything reads it, so no input sequence shows the
+mutant at the ports, and a proof on the sequencer agrees.
+
+Own checks
+----------
+
+.. table::
+
+   ========================== ==========================================================
+   target                     what it checks
+   ========================== ==========================================================
+   ``model-test``             the model against hand-worked cases
+   ``check-floorplan-tile``,  outline, utilization as the plan counts it, keep-out,
+   ``check-floorplan-top``    tile rows and channels, SRAMs, pin sides, routing layers,
+                              scan chains
+   ``check-vt-tile``,         SLVT at most 35% of cells, and after recovery RVT at
+   ``check-rvt-tile`` and     least 30%
+   the top's
+   ``check-cells``            cell counts against the estimates and the ceilings
+   ``equiv-tile``,            the placed netlist against the RTL, with ``scan_en`` low
+   ``equiv-top``
+   ========================== ==========================================================
+
+Each was seen to fail once on a bad input, and the ``*-fault`` targets keep that
+test: ``check-floorplan-fault`` moves one pin to the wrong edge, and
+``equiv-tile-fault`` swaps one gate.
