@@ -32,7 +32,7 @@ MEASURE = /usr/bin/time -f '%e s wall, %U s user, %M kB peak' -o
 .PHONY: all tile top synth-tile floorplan-tile scan-tile place-tile clock-tile groute-tile \
     route-tile eco-tile fill-tile final-tile gds-tile views-tile picture-tile \
     synth-top floorplan-top scan-top place-top clock-top groute-top route-top eco-top \
-    fill-top final-top gds-top picture-top clean-tile clean-top FORCE
+    fill-top final-top gds-top picture-top power-sources-top clean-tile clean-top FORCE
 
 all: tile
 
@@ -51,7 +51,7 @@ gds-tile: build/$(TILE)/6_final.gds
 views-tile: $(TILE_VIEWS)
 picture-tile: build/$(TILE)/layout.png
 
-top: gds-top picture-top
+top: gds-top picture-top power-sources-top
 synth-top: build/$(TOP)/1_synth.v
 floorplan-top: build/$(TOP)/2_floorplan.odb
 scan-top: build/$(TOP)/3_scan.odb
@@ -64,6 +64,7 @@ fill-top: build/$(TOP)/5_5_fill.odb
 final-top: build/$(TOP)/6_final.odb
 gds-top: build/$(TOP)/6_final.gds
 picture-top: build/$(TOP)/layout.png
+power-sources-top: build/$(TOP)/power_sources.txt
 
 # Input stamps: the checksums of a stage's inputs and tools. A stamp is only
 # rewritten when they change, so a stage reruns on new content, never on a
@@ -74,7 +75,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-COMMON_LAYOUT := flow/common/setup.tcl flow/%/setup.tcl
+COMMON_LAYOUT := flow/common/setup.tcl flow/%/setup.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 build/$(TILE)/1_synth.inputs: $(RTL_$(TILE)) constraints/$(TILE).func.sdc tools/synth.tcl FORCE
 	$(call stamp,$(SYNTHESIS_VERSION))
@@ -116,7 +117,7 @@ build/$(TOP)/2_floorplan.inputs build/$(TOP)/4_place.inputs build/$(TOP)/5_1_clo
     build/$(TOP)/6_final.inputs: $(TILE_VIEWS)
 build/$(TOP)/6_final.gds.inputs: build/$(TILE)/6_final.gds
 build/$(TILE)/views_%.inputs: build/$(TILE)/$(TILE_VIEW_STAGE).odb flow/common/setup.tcl \
-    flow/$(TILE)/setup.tcl flow/common/views.tcl constraints/$(TILE).func.sdc FORCE
+    flow/$(TILE)/setup.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl) flow/common/views.tcl constraints/$(TILE).func.sdc FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(TILE_VIEW_STAGE))
 
 # synthesis
@@ -153,6 +154,14 @@ build/%/6_final.odb build/%/6_final.def &: build/%/6_final.inputs
 build/%/6_final.gds: build/%/6_final.gds.inputs
 	BLOCK=$* $(MEASURE) build/$*/6_final_gds.time $(GDS_MERGE) build/$*/6_final.def $@ \
 	    > build/$*/6_final_gds.log 2>&1 || { tail -20 build/$*/6_final_gds.log; exit 1; }
+
+# bump source points of the top's supply for the drop analysis
+build/$(TOP)/power_sources.inputs: build/$(TOP)/6_final.odb flow/common/setup.tcl \
+    flow/$(TOP)/setup.tcl flow/$(TOP)/power_sources.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+build/$(TOP)/power_sources.txt: build/$(TOP)/power_sources.inputs
+	BLOCK=$(TOP) $(LAYOUT) flow/$(TOP)/power_sources.tcl > build/$(TOP)/power_sources.log 2>&1 \
+	    || { tail -20 build/$(TOP)/power_sources.log; exit 1; }
 
 # layout picture, drawn from the DEF
 build/%/layout.png: build/%/layout.inputs

@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 read_db $build_dir/4_place.odb
+layout_hook loaded
 timing_scenes
 wire_estimates
 

@@ -3,6 +3,7 @@
 
 source flow/common/setup.tcl
 read_db $build_dir/5_3_route.odb
+layout_hook loaded
 set ::clock_tree_built 1
 timing_scenes
 wire_estimates
@@ -16,11 +17,11 @@ lassign [split $signal_layers -] bottom_layer top_layer
 read_spef $build_dir/5_3_route.spef
 
 proc failing {} {
-    global scenes setup_margin
+    global scenes routed_hold_margin
     set found {}
     foreach scene $scenes {
         if {[worst_slack -max -scene $scene] < 0} { lappend found "$scene setup" }
-        if {[worst_slack -min -scene $scene] < 0} { lappend found "$scene hold" }
+        if {[worst_slack -min -scene $scene] < $routed_hold_margin} { lappend found "$scene hold" }
     }
     if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
         lappend found "slew or capacitance"
@@ -36,7 +37,7 @@ source flow/$block_name/eco_route.tcl
 while {[llength [failing]] && $rounds < 2} {
     puts "eco: round [incr rounds] for [join [failing] {, }]"
     repair_design
-    repair_timing -setup_margin [expr {$setup_margin / 2}] -hold_margin [expr {$hold_margin / 2}]
+    repair_timing -setup_margin [expr {$setup_margin / 2}] -hold_margin $routed_hold_margin
 }
 detailed_placement
 global_route -end_incremental

@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 read_db $build_dir/5_4_eco.odb
+layout_hook loaded
 
 set db [ord::get_db]
 set block [ord::get_db_block]

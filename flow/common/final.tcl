@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 read_db $build_dir/5_5_fill.odb
+layout_hook loaded
 set ::clock_tree_built 1
 timing_scenes
 wire_estimates

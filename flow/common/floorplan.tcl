@@ -7,6 +7,7 @@ foreach vt {R L SL} { read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a
 foreach lef $macro_lefs { read_lef $lef }
 read_verilog $build_dir/1_synth.v
 link_design $top_module
+layout_hook loaded
 read_constraints $func_sdc
 
 set db [ord::get_db]

@@ -38,9 +38,9 @@ lefdef = options.lefdef_config
 lefdef.lef_files = [os.path.abspath(path) for path in cell_lefs + macro_lefs]
 lefdef.read_lef_with_def = False
 
-# Cells and hardened blocks come from their own GDS, never from LEF geometry.
+# Cells come from the kit's GDS, never from LEF geometry.
 sources = []
-for path in cell_gds + macro_gds:
+for path in cell_gds:
     source = kdb.Layout()
     source.read(path)
     sources.append(source)
@@ -52,6 +52,14 @@ layout.read(def_path, options)
 top = layout.cell(block)
 if top is None:
     sys.exit(f"gds: {def_path} has no cell {block}")
+
+# A hardened block's GDS fills its empty cell. It brings the kit's cells
+# again, and those are skipped, so that every instance keeps the library's
+# own cell name.
+block_options = kdb.LoadLayoutOptions()
+block_options.cell_conflict_resolution = kdb.LoadLayoutOptions.SkipNewCell
+for path in macro_gds:
+    layout.read(path, block_options)
 
 # Every cell below the top needs shapes of its own or in its children.
 empty = []

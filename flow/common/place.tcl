@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 read_db $build_dir/3_scan.odb
+layout_hook loaded
 read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

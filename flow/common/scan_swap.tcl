@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 read_db $build_dir/2_floorplan.odb
+layout_hook loaded
 
 set db [ord::get_db]
 set block [ord::get_db_block]

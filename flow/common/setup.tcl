@@ -103,3 +103,11 @@ proc wire_estimates {} {
     set_wire_rc -clock -layer M5
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# Settings that only the team's router has stay with the tools: a stage calls
+# its hook by name once the design is loaded, and runs without it elsewhere.
+proc layout_hook {name} {
+    if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(LAYOUT_HOOKS)/$name.tcl]
+    }
+}

@@ -7,6 +7,7 @@ set ::env(SDC_NO_DRIVERS) 1
 source flow/common/setup.tcl
 set view_stage $::env(VIEW_STAGE)
 read_db $build_dir/$view_stage.odb
+layout_hook loaded
 
 # Stages from the clock tree on (5_ and later) time propagated clocks.
 set ::clock_tree_built [expr {[scan $view_stage %d] >= 5}]

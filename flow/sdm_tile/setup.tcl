@@ -38,3 +38,6 @@ set hold_margin 10
 # routing
 set route_adjustment 0.25
 set route_gate 20
+# Sign-off read the routed tile's hold within 1 ps of the flow, so the ECO
+# only mends misses.
+set routed_hold_margin 0

@@ -235,5 +235,8 @@ add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
 
-define_pdn_grid -name tile_grid -voltage_domains CORE -macro -cells sdm_tile
+# The spine's M5 and M6 straps stop a halo short of the tiles. Run up to the
+# edge, an M5 strap stood right over a tile's scan_in pin and the router could
+# not reach it.
+define_pdn_grid -name tile_grid -voltage_domains CORE -macro -cells sdm_tile -halo $macro_halo
 add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -49,3 +49,7 @@ set hold_margin 10
 # routing
 set route_adjustment 0.25
 set route_gate 20
+# Sign-off measures port budgets from its own register nearest the mean
+# arrival, and read hold on scan_in[1] 7 ps worse than the flow did. The
+# routed ECO restores the full hold margin at the top.
+set routed_hold_margin 10
