@@ -9,4 +9,6 @@ SYNTHESIS_VERSION := $(shell gatesyn --version 2>&1 | head -1)
 LAYOUT_THREADS = 4
 ROUTE_THREADS = 8
 LAYOUT = laypnr -threads $(LAYOUT_THREADS) -exit
+# settings of the router's own, sourced by each stage (flow/common/setup.tcl)
+export LAYOUT_HOOKS = tools/hooks
 LAYOUT_VERSION := $(shell laypnr -version 2>&1 | head -1)

@@ -1,0 +1,6 @@
+# laypnr settings for every layout stage, sourced once the design is loaded
+
+# The router's own crosstalk cures buffer wires over hardened blocks that no
+# limit of ours asks for: at the top they took 7,400 buffers and crowded the
+# spine's west end past what global routing could clear.
+set_signoff_parts -noise_cures 0
