@@ -1,4 +1,4 @@
-include = "signoff/taree_sdm.limits.toml"
+include = ["signoff/taree_sdm.limits.toml", "signoff/taree_sdm.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
