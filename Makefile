@@ -184,4 +184,5 @@ FORCE:
 # Checks, sign-off and CI
 include tools/equivalence.mk
 -include checks/checks.mk
+include checks/scan.mk
 include project.mk

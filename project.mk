@@ -26,7 +26,13 @@ early-top:
 
 # Each step runs even when an earlier one failed, so one CI run shows every miss.
 CI_STEPS := model-test function-tile function-top place-tile check-floorplan-tile \
-    check-floorplan-fault equiv-tile equiv-tile-fault early-tile early-top
+    check-floorplan-fault equiv-tile equiv-tile-fault check-scan-tile-placed \
+    check-four-state-rtl check-four-state-fault early-tile early-top
+
+# CI has no routed tile, so the scan check reads the placed one
+.PHONY: check-scan-tile-placed
+check-scan-tile-placed:
+	$(MAKE) --no-print-directory SCAN_STAGE=4_place check-scan-tile check-scan-fault
 
 ci:
 	@passed=0; failed=0; \
