@@ -211,6 +211,12 @@ Resets
 
 Both resets together clear the whole block.
 
+Each reset reaches its logic through an input register and a two-level tree.
+``s_axis_seg_tready`` and ``m_axis_alpha_tvalid`` also take the raw ``rst_n``
+into their own registers, so they are low from the second ``clk`` cycle of the
+reset. The slave's outputs follow ``cfg_rst_n`` from the fourth ``cfg_clk`` edge
+of the reset, so a response that was due before then may still be given once.
+
 An access in the first cycle after a reset ends is served normally. After
 ``rst_n`` rises, ``s_axis_seg_tready`` rises within 8 ``clk`` cycles and the
 AXI4-Lite ready signals within 8 ``cfg_clk`` cycles. After ``cfg_rst_n`` rises,
