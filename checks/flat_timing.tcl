@@ -41,6 +41,7 @@ foreach corner $corners {
     foreach file [cell_libraries $corner] { read_liberty $file }
 }
 read_liberty $sram_lib
+suppress_message STA 1556
 
 # The SS views are read first, so cells keep their pins and functions from
 # them and each scene takes the delays of its own corner.
@@ -66,7 +67,7 @@ define_scenes
 # not on it (the tiles' scan_out nets become net_scan_out_0_ and so on),
 # while the SPEF keeps the old name. We read a copy of the SPEF with the
 # netlist's names, or those nets would get the port net's parasitics.
-proc spef_with_netlist_names {spef prefix copy} {
+proc spef_with_netlist_names {spef copy} {
     set port_names {}
     foreach port [get_ports *] {
         dict set port_names [get_full_name $port] 1
@@ -83,7 +84,7 @@ proc spef_with_netlist_names {spef prefix copy} {
     foreach line [split [string range $text 0 $map_end] "\n"] {
         if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name] && [dict exists $port_names $name]} {
             set netlist_name net_[regsub -all {[^A-Za-z0-9_]} $name _]
-            if {[llength [get_nets -quiet $prefix$netlist_name]]} {
+            if {[llength [get_nets -quiet $netlist_name]]} {
                 set line "$index $netlist_name"
                 incr renamed
             }
@@ -114,7 +115,7 @@ proc read_parasitics {spef_files {path ""}} {
     foreach corner $corners {
         set spef [dict get $spef_files $corner]
         if {$path eq ""} {
-            set spef [spef_with_netlist_names $spef "" $report_dir/[file rootname [file tail $spef]]_$corner.spef]
+            set spef [spef_with_netlist_names $spef $report_dir/[file rootname [file tail $spef]]_$corner.spef]
         }
         set where [expr {$path eq "" ? {} : [list -path $path]}]
         if {$shared} {
@@ -202,11 +203,24 @@ proc tile_of {name} {
     return top
 }
 
+proc report_inputs {} {
+    global top_netlist tile_netlist top_spef tile_spef
+    out "top:  $top_netlist"
+    out "      parasitics SS [dict get $top_spef SS], FF [dict get $top_spef FF]"
+    out "tile: $tile_netlist"
+    out "      parasitics SS [dict get $tile_spef SS], FF [dict get $tile_spef FF]"
+    out ""
+}
+
 set failures {}
 proc fail {message} {
     global failures
     lappend failures $message
-    puts "FAIL $message"
+    if {[llength [info commands out]]} {
+        out "FAIL $message"
+    } else {
+        puts "FAIL $message"
+    }
 }
 
 if {[info exists flat_design_only]} {
@@ -220,6 +234,7 @@ proc out {line} {
     puts $report $line
 }
 
+report_inputs
 set missing [unannotated_loaded_drivers]
 out "parasitics: [llength $missing] loaded drivers without parasitics"
 foreach name [lrange $missing 0 9] {
@@ -229,7 +244,12 @@ if {[llength $missing]} {
     fail "parasitics: [llength $missing] loaded drivers have none"
 }
 
-# slack by mode and corner; setup is closed at SS
+# slack by mode and corner
+proc worst_endpoint {delay scene} {
+    set end [lindex [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+    get_full_name [get_property $end endpoint]
+}
+
 out ""
 out [format "%-10s %12s %12s %12s %12s" scene "setup wns" "setup tns" "hold wns" "hold tns"]
 set scenes {}
@@ -244,11 +264,13 @@ foreach scene $scenes {
     set hold_wns [worst_slack -min -scene $scene]
     set hold_tns [total_negative_slack -min -scene $scene]
     out [format "%-10s %12.1f %12.1f %12.1f %12.1f" $scene $setup_wns $setup_tns $hold_wns $hold_tns]
-    if {[string match *_SS $scene] && $setup_wns < 0} {
-        fail "setup $scene: wns [format %.1f $setup_wns] ps, tns [format %.1f $setup_tns] ps"
+    if {$setup_wns < 0} {
+        fail "setup $scene: wns [format %.1f $setup_wns] ps, tns [format %.1f $setup_tns] ps\
+            at [worst_endpoint max $scene]"
     }
     if {$hold_wns < 0} {
-        fail "hold $scene: wns [format %.1f $hold_wns] ps, tns [format %.1f $hold_tns] ps"
+        fail "hold $scene: wns [format %.1f $hold_wns] ps, tns [format %.1f $hold_tns] ps\
+            at [worst_endpoint min $scene]"
     }
 }
 
@@ -298,7 +320,7 @@ foreach scene $scenes {
 set skew_limit 30.0
 out ""
 out "clk and cfg_clk skew at the crossing registers, limit $skew_limit ps"
-out [format "%-10s %6s %8s  %s" scene pairs skew "launch -> capture"]
+out [format "%-10s %6s %5s %9s %9s %8s  %s" scene pairs over "clk mean" "cfg mean" worst "launch -> capture"]
 foreach mode $modes {
     set_mode $mode
     set pairs {}
@@ -324,17 +346,32 @@ foreach mode $modes {
         set scene ${mode}_$corner
         set worst 0.0
         set worst_pair {}
+        set over 0
+        set arrivals {clk {} cfg_clk {}}
         dict for {names pair} $pairs {
             lassign $pair launch_pin launch capture_pin capture
-            set skew [expr {[clock_arrival $capture_pin $capture $scene] - [clock_arrival $launch_pin $launch $scene]}]
+            set launch_arrival [clock_arrival $launch_pin $launch $scene]
+            set capture_arrival [clock_arrival $capture_pin $capture $scene]
+            dict set arrivals $launch [lindex $names 0] $launch_arrival
+            dict set arrivals $capture [lindex $names 1] $capture_arrival
+            set skew [expr {$capture_arrival - $launch_arrival}]
+            if {abs($skew) > $skew_limit} {
+                incr over
+            }
             if {abs($skew) >= abs($worst)} {
                 set worst $skew
                 set worst_pair $names
             }
         }
-        out [format "%-10s %6d %8.1f  %s -> %s" $scene [dict size $pairs] $worst {*}$worst_pair]
-        if {abs($worst) > $skew_limit} {
-            fail "clock crossing skew $scene: [format %.1f $worst] ps between [join $worst_pair { and }]"
+        set means {}
+        foreach clock {clk cfg_clk} {
+            set values [dict values [dict get $arrivals $clock]]
+            lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+        out [format "%-10s %6d %5d %9.1f %9.1f %8.1f  %s -> %s" $scene [dict size $pairs] $over {*}$means $worst {*}$worst_pair]
+        if {$over} {
+            fail "clock crossing skew $scene: $over of [dict size $pairs] register pairs over $skew_limit ps,\
+                worst [format %.1f $worst] ps from [join $worst_pair { to }]"
         }
     }
 }
@@ -349,6 +386,9 @@ proc worst_internal_hold {registers scene} {
             set worst $slack
         }
     }
+    if {$worst eq ""} {
+        error "no hold path between the registers in $scene"
+    }
     return $worst
 }
 
@@ -362,9 +402,10 @@ foreach instance $tile_instances {
         dict set flat_hold $instance $scene [worst_internal_hold [dict get $tile_registers $instance] $scene]
     }
 }
-close $report
 
-# the same paths in the tile alone, from its own SPEF and constraints
+# The same paths in the tile alone, from its own SPEF and constraints.
+# Relinking keeps the earlier scenes, which are left without parasitics,
+# and each name then reaches its new scene.
 link_design sdm_tile
 define_scenes
 read_parasitics $tile_spef
@@ -381,7 +422,6 @@ foreach scene $scenes {
     dict set alone_hold $scene [worst_internal_hold $registers $scene]
 }
 
-set report [open $report_dir/flat_timing.rpt a]
 out ""
 out "hold between registers inside the tiles, flat against the tile alone (ps)"
 out [format "%-10s %8s %8s %8s  %s" scene alone flat change "worst copy"]
