@@ -114,7 +114,8 @@ build/%/layout.inputs: build/%/6_final.def flow/common/picture.tcl FORCE
 	$(call stamp,$(PICTURE_VERSION) $(PICTURE))
 build/$(TOP)/2_floorplan.inputs build/$(TOP)/4_place.inputs build/$(TOP)/5_1_clock.inputs \
     build/$(TOP)/5_2_groute.inputs build/$(TOP)/5_3_route.inputs build/$(TOP)/5_4_eco.inputs \
-    build/$(TOP)/6_final.inputs: $(TILE_VIEWS)
+    build/$(TOP)/5_5_fill.inputs build/$(TOP)/6_final.inputs build/$(TOP)/power_sources.inputs \
+    build/$(TOP)/layout.inputs: $(TILE_VIEWS)
 build/$(TOP)/6_final.gds.inputs: build/$(TILE)/6_final.gds
 build/$(TILE)/views_%.inputs: build/$(TILE)/$(TILE_VIEW_STAGE).odb flow/common/setup.tcl \
     flow/$(TILE)/setup.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl) flow/common/views.tcl constraints/$(TILE).func.sdc FORCE
@@ -185,4 +186,5 @@ FORCE:
 include tools/equivalence.mk
 -include checks/checks.mk
 include checks/scan.mk
+include checks/timing.mk
 include project.mk
