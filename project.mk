@@ -21,7 +21,7 @@ function-top:
 early-tile: build/$(TILE)/4_place.odb
 	$(SIGNOFF) run signoff/$(TILE).toml --early build/$(TILE)/4_place.def --out $(SIGNOFF_OUT)/early_$(TILE)
 early-top:
-	$(MAKE) TILE_VIEW_STAGE=4_place synth-top
+	$(MAKE) TILE_VIEW_STAGE=4_place views-tile synth-top
 	$(SIGNOFF) run signoff/$(TOP).toml --early build/$(TOP)/1_synth.v --out $(SIGNOFF_OUT)/early_$(TOP)
 
 # Each step runs even when an earlier one failed, so one CI run shows every miss.
@@ -37,6 +37,34 @@ check-scan-tile-placed:
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Whole sign-off: every level to GDS, the sign-off command on each, then the
+# project's own checks on the final layouts. RECORD=--record renews
+# runs/signoff.csv from the runs.
+RECORD ?=
+SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan-tile check-floorplan-top \
+    check-vt-tile check-vt-top check-cells check-scan check-four-state \
+    check-flat-timing check-port-skew equiv-tile-final equiv-top-final
+
+.PHONY: signoff signoff-tile signoff-top equiv-tile-final equiv-top-final
+signoff-tile: tile
+	$(SIGNOFF) run signoff/$(TILE).toml $(RECORD) --out $(SIGNOFF_OUT)/$(TILE)
+signoff-top: top
+	$(SIGNOFF) run signoff/$(TOP).toml $(RECORD) --out $(SIGNOFF_OUT)/$(TOP)
+equiv-tile-final:
+	$(MAKE) --no-print-directory EQUIV_STAGE=6_final equiv-tile
+equiv-top-final:
+	$(MAKE) --no-print-directory EQUIV_STAGE=6_final equiv-top
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
