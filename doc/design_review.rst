@@ -78,7 +78,7 @@ fix that is now in the specification, and the test or run that covers it.
      - medium
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at
        the tile boundary. ``scan_en`` is a buffered tree timed in ``shift``.
-     - scan shift simulation through every chain at the top with the tiles in place: not written yet, open
+     - ``make check-scan-top``: shifts through all 17 chains of the routed top with the eight routed tiles in place, passes
    * - 9
      - The ``cfg_clk`` tree was not matched to the ``clk`` tree, so each
        crossing missed hold at FF by 80 to 100 ps and lost 275 ps of setup at
@@ -86,7 +86,7 @@ fix that is now in the specification, and the test or run that covers it.
      - medium
      - ``cfg_clk`` gets the same insertion target as ``clk``, and the skew at
        the crossing registers is held within 30 ps at SS and FF.
-     - flat timing at SS and FF with the inter-clock skew at the crossing registers: not run yet, open
+     - ``make check-flat-timing``: fails, 71 ps of skew at SS (16 ps at FF) against 30 ps, open in the pending list
    * - 10
      - The SRAM's typical-only view needs a 10% derate, and its 50 ps input
        hold fails at FF with a flop beside it.
@@ -94,14 +94,14 @@ fix that is now in the specification, and the test or run that covers it.
      - The constraints derate the SRAMs by 10%. Each SRAM clock pin is tapped
        about 60 ps early, and a 10 um strip on each pin side is kept for the
        remaining hold cells.
-     - sign-off timing at the top (sdc and hold at FF): the early run passes the derate items; hold at FF waits for the routed top, open
+     - ``signoff run`` at the top, groups sdc and slack: the early run passes the derate items, and the routed top passes slack at SS and FF
    * - 11
      - The IR-drop split starved the top, which read 2.7% against a 2.0%
        share.
      - medium
      - The split is 2.4% at the top and 0.6% in the tile, with bumps modelled
        as pad-sized sources, one over each buffer pair.
-     - sign-off ir at both levels: waits for the routed levels, open
+     - ``signoff run`` ir: the tile passes its 0.6% (R07); the top's run is open
    * - 12
      - A receiver that raises ``tready`` only after it sees ``tvalid`` hangs
        the block, because a stall derived from ``tready`` alone freezes an
