@@ -221,12 +221,18 @@ dict for {clock chains} $scan_chains {
             lappend cells [string map {\\ ""} [$closer getName]]
         }
 
-        # the RTL ties scan_out low
+        # the RTL ties scan_out low, or at the top wires it to the block's chain
         set old [$scan_out getNet]
         if {$old ne $net} {
             $scan_out disconnect
             $scan_out connect $net
             drop_tie $old
+        }
+        # A net that keeps the port's name would drive the port a second time
+        # in a netlist written from the layout.
+        set stale [$block findNet [$scan_out getName]]
+        if {$stale ne "NULL" && $stale ne $net} {
+            $stale rename "scan_link_$chain"
         }
         set length [expr {[llength $order] + ($closer ne "")}]
         lappend report [list $chain $clock $length $cells [$scan_in getName] [$scan_out getName]]

@@ -32,19 +32,10 @@ proc write_register {sram} {
     }
     error "clock: no write register for [$sram getName]"
 }
-proc tree_parent {net} {
-    foreach iterm [$net getITerms] {
-        set cell [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isOutputSignal] && [string match BUF* $cell]} {
-            return [[[$iterm getInst] findITerm A] getNet]
-        }
-    }
-    return ""
-}
 proc sram_lead {sram} {
     set register [[write_register $sram] getName]
-    expr {[get_property [get_pins "$register/CLK"] arrival_max] \
-        - [get_property [get_pins "[$sram getName]/clk"] arrival_max]}
+    expr {[get_property [get_pins "$register/CLK"] arrival_max_rise] \
+        - [get_property [get_pins "[$sram getName]/clk"] arrival_max_rise]}
 }
 dict for {sram net} $sram_clocks {
     [$sram findITerm clk] connect [[[write_register $sram] findITerm CLK] getNet]

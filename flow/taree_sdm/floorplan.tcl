@@ -211,20 +211,24 @@ set_io_pin_constraint -pin_names [port_names {^(s_axil_|clk|cfg_clk|rst_n|cfg_rs
 place_pins -hor_layers M4 -ver_layers M7
 
 # supply grid
-# M1 rails and M5 and M6 straps in the spine, M7 straps over everything that
-# reach the tiles' M6 pins, and M8 and M9 for the bumps. The M6-M7 and M8-M9
-# vias need a wider cut pitch than pdngen takes by itself.
+# M1 and M2 rails and M5 and M6 straps in the spine, M7 straps over everything
+# that reach the tiles' M6 pins, and M8 and M9 for the bumps. The rails join
+# through M2 as in the tile, since a stack from M1 straight to M5 broke the
+# deck's V1 corner spacing (V1.S.3). The M6-M7 and M8-M9 vias need a wider
+# cut pitch than pdngen takes by itself.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_connect -grid core_grid -layers {M1 M5}
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
 add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core_grid -layers {M7 M8}
