@@ -434,23 +434,33 @@ if {$block_name eq "taree_sdm"} {
 
 # scan
 # The driver of a net as the scan path sees it: the input port or the output
-# pin behind any buffers that placement put in.
+# pin behind any buffers, and pairs of inverters, that repair put in. An odd
+# number of inverters would flip the chain, so it is reported with the driver.
 proc driver_of {net} {
+    set inverters 0
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} { return "open" }
+        set found ""
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
+            if {[$bterm getIoType] eq "INPUT"} { set found "port [$bterm getName]" }
         }
-        set output ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set output $iterm }
+        if {$found eq ""} {
+            set output ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set output $iterm }
+            }
+            if {$output eq ""} { return "undriven" }
+            set inst [$output getInst]
+            set cell [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|INV)} $cell]} {
+                if {[string match INV* $cell]} { incr inverters }
+                set net [[$inst findITerm A] getNet]
+                continue
+            }
+            set found "[plain [$inst getName]]/[[$output getMTerm] getName]"
         }
-        if {$output eq ""} { return "undriven" }
-        set inst [$output getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            return "[plain [$inst getName]]/[[$output getMTerm] getName]"
-        }
-        set net [[$inst findITerm A] getNet]
+        if {$inverters % 2} { return "$found through $inverters inverters" }
+        return $found
     }
     return "buffer loop"
 }
