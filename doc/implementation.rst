@@ -147,3 +147,33 @@ Synthesis starts with RVT for flops and clock buffers and allows LVT and SLVT
 for logic, keeping SLVT at most 35% of cells at every level. After closure the
 recovery ECO swaps cells toward RVT by slack until each level has at least 30%
 RVT, and leakage is reported at TT (0.7 V, 25 C) before and after.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. From then on an
+RTL change needs a reason from a report, a review or a failing test. The
+outlines below follow from the measured cell areas of the frozen RTL at
+synthesis, with scan flops in place and taps, and from the utilization
+targets.
+
+.. table::
+
+   ======= =============================== ================== ================== =============
+   level   content                         core (um)          die (um)           die area
+   ======= =============================== ================== ================== =============
+   tile    4,529.8 um2 of cells and        99.252 x 79.380    101.412 x 81.540   8,269 um2
+           30.1 um2 of taps, at 58%
+   top     2,779.7 um2 of cells, 412.0 um2 484.002 x 322.650  488.322 x 326.970  159,668 um2
+           of taps, 11,236 um2 of SRAMs
+           and 66,153 um2 of tile
+           outlines, at 53% of the core
+           less the keep-out
+   ======= =============================== ================== ================== =============
+
+The tile's cells are 16% larger than the trial estimate of 0.14 um2 a cell, so
+the tile is 101 x 82 um rather than 92 x 74 um, and the top grows with it to
+488 x 327 um. The keep-out is 3% of the top's die, 4,790 um2, a square of
+69.2 um centred 162.8 um from the west edge at mid-height. Four tiles and three
+12 um channels take 441.6 um of the width, and the spine between the rows is
+322.65 - 2 x 81.54 = 159.6 um high.

@@ -21,6 +21,8 @@ use ideal clocks. A record of each run is beside this page.
    R05  1b1c283                tile      route     +32.1       0        +8.4     0          0       62.2%             M1+M2 follow-pin grid: drc and ir pass
    R06  1b1c283                top       place     +58.9       0        +44.2    n/a        n/a     24,294 cells,     chain ends, reset input register, repair
                                                                                                     53.7%
-   R07  cd23eac                tile      sign-off  +46.2       0        +8.4     0          0       30,297 cells,     SIGNOFF PASS, 15.4 mW
+   R07  cd23eac                tile      sign-off  +46.2       0        +8.4     0          0       30,512 cells,     SIGNOFF PASS, 15.4 mW
                                                                                                     8,269 um2 die
+   R08  cd23eac and the next   top       sign-off  +31.9       0        +8.3     0          61      24,508 cells,     FAIL equiv, rtl, structure (fixed since),
+        flow commit                                                                                 52.1%             ir 19.15%, drc V1.S.3, record
    ==== ====================== ========= ========= =========== ======== ======== ========== ======= ================= ============================================
