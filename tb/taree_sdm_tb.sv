@@ -532,7 +532,7 @@ module taree_sdm_tb;
 
     if (s_axis_seg_tvalid && s_axis_seg_tready === 1'b1) begin
       slot = stream_head % STREAM_DEPTH;
-      if (cycle <= blocked_until) fail("beat taken while no tile is enabled");
+      if (cycle <= blocked_until) fail("beat taken while s_axis_seg_tready must stay low");
       if (stream_last[slot]) begin
         lists_sent++;
         if (stream_lane[slot] != NO_LANE) expect_bin(stream_lane[slot], stream_bin[slot]);
@@ -1171,7 +1171,17 @@ module taree_sdm_tb;
           wait_cycles(int'(a));
         end
 
+        // the hold starts once b more beats have been taken
         OP_BLOCKED: begin
+          n = beats_sent + int'(b);
+          since = cycle;
+          while (beats_sent < n) begin
+            next_cycle();
+            if (cycle > since + STREAM_TIMEOUT) begin
+              fail($sformatf("stream stuck with %0d beats left", stream_tail - stream_head));
+              finish_run();
+            end
+          end
           blocked_until = cycle + a;
           wait_cycles(int'(a));
         end

@@ -490,6 +490,27 @@ def registers(rng):
     p.counters()
     p.read(m.CONTROL)
     p.read(m.TILE_ENABLE)
+
+    # A header-only list, then a list for a tile that the rotation reaches by
+    # skipping disabled tiles and whose 16 slots are all taken. The receiver
+    # holds that tile's first list, so tready must stay low until it lets go.
+    for mask, full_tile in ((0x05, 0), (0x88, 7)):
+        p.write(m.TILE_ENABLE, 1 << full_tile)
+        p.tready(READY_LOW)
+        p.send(random_list(rng, 2))
+        p.wait_stream()
+        p.wait(100)
+        for _ in range(16):
+            p.send(random_list(rng, rng.randrange(1, 5)))
+        p.wait_stream()
+        p.write(m.TILE_ENABLE, mask)
+        p.send(list_beats([], rng.randrange(16), [rng.choice((0, 1)) for _ in range(16)]))
+        p.send(random_list(rng, 4))
+        p.op(OP_BLOCKED, a=64, b=1)
+        p.tready(READY_HIGH)
+        p.drain()
+    p.write(m.TILE_ENABLE, 0xFF)
+    p.counters()
     return p
 
 
