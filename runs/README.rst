@@ -25,6 +25,6 @@ use ideal clocks. A record of each run is beside this page.
                                                                                                     8,269 um2 die
    R08  cd23eac and the next   top       sign-off  +31.9       0        +8.3     0          61      24,508 cells,     FAIL equiv, rtl, structure (fixed since),
         flow commit                                                                                 52.1%             ir 19.15%, drc V1.S.3, record
-   R09  548ea06               top       sign-off  +61.7       0        +15.3    0          0       159,667 um2 die,  28 passed, ir open (19.03%), 205.7 mW;
+   R09  548ea06                top       sign-off  +61.7       0        +15.3    0          0       159,667 um2 die,  28 passed, ir open (19.03%), 205.7 mW;
                                                                                                     52.1%             recorded in runs/signoff.csv
    ==== ====================== ========= ========= =========== ======== ======== ========== ======= ================= ============================================
