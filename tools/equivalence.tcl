@@ -12,6 +12,7 @@ proc driver_of {net} {
 }
 
 # The net of the scan_in port that starts the chain ending at this pin.
+# Repair may leave inverter pairs, delay cells and lockup latches on it.
 proc chain_port_net {iterm} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
@@ -22,8 +23,10 @@ proc chain_port_net {iterm} {
         set cell [[$inst getMaster] getName]
         if {[string match SDFH* $cell]} {
             set net [[$inst findITerm SI] getNet]
-        } elseif {[string match BUF* $cell]} {
+        } elseif {[string match BUF* $cell] || [string match INV* $cell] || [string match HB* $cell]} {
             set net [[$inst findITerm A] getNet]
+        } elseif {[string match DLL* $cell]} {
+            set net [[$inst findITerm D] getNet]
         } else {
             break
         }
