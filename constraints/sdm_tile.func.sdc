@@ -35,7 +35,7 @@ set outside [at_mean_arrival clk]
 set record_in [get_ports {rec_data[*] rec_valid rec_header rec_scale[*]}]
 set_input_delay {*}$outside -max 550 $record_in
 set_input_delay {*}$outside -min 0 $record_in
-set_output_delay {*}$outside -max 350 [get_ports rec_ready]
+set_output_delay {*}$outside -max 425 [get_ports rec_ready]
 set_output_delay {*}$outside -min 0 [get_ports rec_ready]
 
 # alpha interface, east

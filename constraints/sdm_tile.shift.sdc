@@ -37,7 +37,7 @@ set_input_delay {*}$outside -min 0 $record_in
 set control_in [get_ports {rst_n stall}]
 set_input_delay {*}$outside -max 475 $control_in
 set_input_delay {*}$outside -min 0 $control_in
-set_output_delay {*}$outside -max 350 [get_ports rec_ready]
+set_output_delay {*}$outside -max 425 [get_ports rec_ready]
 set_output_delay {*}$outside -min 0 [get_ports rec_ready]
 set alpha_out [get_ports {alpha_value[*] alpha_valid alpha_start}]
 set_output_delay {*}$outside -max 550 $alpha_out

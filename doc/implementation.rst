@@ -97,7 +97,15 @@ views give at its clock pin. The SRAM clock pins join the register tree about
 60 ps ahead of their input registers, which gives the SRAMs' 50 ps input hold
 at FF (the read path and input setup have several hundred picoseconds to
 spare). A strip of about 10 um on each buffer's pin side is kept for the hold
-cells that remain. The inter-clock skew at the crossing registers must stay
+cells that remain.
+
+Registers on port paths must stay within 5% of the period (47 ps) of their
+mean clock arrival. The clock stage gives a register more than 20 ps late a
+clock buffer of its own, fed from higher in the tree. Placement estimates put
+the port registers' mean about 70 ps later than routing does, so early ones
+are corrected after routing: the routed ECO gives each port register more
+than 30 ps ahead of the routed mean a buffer below its leaf. On the layout of
+R14 this was the head of a scan chain beside buffer 6, 44 ps early. The inter-clock skew at the crossing registers must stay
 within 30 ps at SS and FF, measured in flat timing.
 
 The ``clk`` branch to the crossing registers in the spine's middle winds
@@ -112,6 +120,14 @@ copies. The copies drive one buffer each where the ``clk`` buffers drive
 several, so further copies of that path's leaf buffer are added while both
 corners come nearer, stopping while ``cfg_clk`` is still ahead, since routing
 makes it 10 to 20 ps later than the placement estimate.
+
+The copies can only match the ``clk`` leaves' mean. Their spread is the tree
+builder's, and it can hang a crossing register on a leaf of another group: on
+the first bump-array top, two bits of ``alphas_total`` sat on collector leaves
+55 ps after the other crossing registers, which put 28 register pairs over
+30 ps at SS. So, before the copies go in, each ``clk`` crossing register more
+than 10 ps from the crossing registers' median arrival moves to the nearest
+leaf that already clocks crossing registers inside that band.
 
 In ``shift`` mode the tester drives both clocks at 10 ns with ``scan_en`` high.
 In ``func`` mode ``scan_en`` is held low by case analysis. ``scan_en`` is a
@@ -145,26 +161,31 @@ both sides. Each started with 550 ps outside, which leaves about 365 ps inside
 after uncertainty and derate. The budgets below are the top's side of the
 flat path at SS (the worst arrival at the tile pin less the mean clock arrival
 at that tile's registers, or for an output that mean plus the period less
-the uncertainty and the pin's required time), the larger of two top layouts,
-with 15% and at least 50 ps added, rounded up to 25 ps and held at 550 ps.
+the uncertainty and the pin's required time), the largest of three top
+layouts, with 15% and at least 50 ps added, rounded up to 25 ps and held at
+550 ps.
 The flat timing check tabulates the same shares on every layout and fails
 when the top takes more than a budget.
 
 .. table::
 
-   ================== ========= ================= ================= ==========
-   tile ports         direction share, layout 1   share, layout 2   budget
-   ================== ========= ================= ================= ==========
-   ``rec_*`` records  input     348 ps            470 ps            550 ps
-   ``rec_ready``      output    244 ps            283 ps            350 ps
-   ``alpha_*``        output    468 ps            403 ps            550 ps
-   ``rst_n, stall``   input     400 ps            385 ps            475 ps
-   ``scan_in``        input     270 ps            474 ps            550 ps
-   ``scan_out``       output    334 ps            302 ps            400 ps
-   ================== ========= ================= ================= ==========
+   ================== ========= ========== ========== ========== ==========
+   tile ports         direction layout 1   layout 2   layout 3   budget
+   ================== ========= ========== ========== ========== ==========
+   ``rec_*`` records  input     348 ps     470 ps     477 ps     550 ps
+   ``rec_ready``      output    244 ps     283 ps     354 ps     425 ps
+   ``alpha_*``        output    468 ps     403 ps     432 ps     550 ps
+   ``rst_n, stall``   input     400 ps     385 ps     400 ps     475 ps
+   ``scan_in``        input     270 ps     474 ps     460 ps     550 ps
+   ``scan_out``       output    334 ps     302 ps     334 ps     400 ps
+   ================== ========= ========== ========== ========== ==========
 
-Layout 1 is the top of run R09 and layout 2 the first top on the ratio-true
-outline (run R10). In ``shift`` mode the scan ports keep 2.0 ns and the
+Layout 1 is the top of run R09, layout 2 the first top on the ratio-true
+outline (run R10), and layout 3 the top with the bump array (run R13), where
+each share is the larger of the routed and the recovered top. On layout 3
+the share of ``rec_ready`` rose to 354 ps, over its earlier budget of 350 ps,
+so the budget went to 425 ps. That port leaves the tile from a register, so
+the tile keeps about 470 ps for its clock latency and the register's output. In ``shift`` mode the scan ports keep 2.0 ns and the
 functional ports the budgets above.
 
 Power and IR drop

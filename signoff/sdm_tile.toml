@@ -33,7 +33,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "rec_ready"
-output_ns = [0.0, 0.35]
+output_ns = [0.0, 0.425]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
