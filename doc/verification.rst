@@ -17,7 +17,8 @@ with the next bin so that the header arrives exactly ``FEED_DELAY`` unstalled
 cycles later, and drives ``stall`` and ``rst_n``. Every run checks each alpha
 against the model, the start flag, zero outputs when not valid, the latency of
 26 cycles (27 for long bins) from the header's capture, the gapless schedule
-and the cycle in which ``rec_ready`` rises.
+and the cycle in which ``rec_ready`` rises. It also checks that ``rec_ready``
+is low three cycles after each header, once the header holds the staging.
 
 .. table::
 
@@ -29,7 +30,8 @@ and the cycle in which ``rec_ready`` rises.
    ``transitions``       21 bins back to back: 4 to 8, 8 to 4, 5 to 0, 0 to 5
    ``workload``          48 random polygon bins with random widths
    ``edges``             points, horizontal and vertical segments on centre lines,
-                         crossings at x = 0, s8.4 corners, far lines at a coarse scale
+                         crossings at x = 0, s8.4 corners, far lines at a coarse scale,
+                         a long line at the projection clamp
    ``raw``               field values the host never sends: wrapped products,
                          saturated distances, every reciprocal exponent
    ``stall``, two seeds  random stalls in about a third of the cycles
@@ -148,18 +150,41 @@ other five cannot reach the tile's ports:
    at every bin start                           long bin loads them at its own start
    ============================================ ================================================
 
-Seed 12 left three survivors that were not examined in time, so neither a
-test nor an argument stands for them yet: a stuck-at-0 partial-product row
-of unit 0's projection multiplier (``rows[160]``), an inverted constant in
-the sequencer's ``ready_next``, and unit 2's bank toggle stuck at 1 on issue.
-They are open misses.
+Seed 12 left three survivors. Two are now caught. A stuck-at-0 partial
+product of unit 0's projection multiplier (``rows[160]``, dot bit 20 times
+``recip_m`` bit 14) is caught by eight more ``edges`` bins, which put a
+69-pixel line in each slot. Every pixel then projects near the end of the
+line, where the product lies close to the clamp with both bits set. An
+inverted constant in the sequencer's ``ready_next`` keeps ``rec_ready`` high
+for two more cycles after each header, and the new check on its fall catches
+it in every run. The third cannot reach the tile's ports:
+
+.. table::
+
+   ============================================ ================================================
+   mutant (tile, seed 12)                       why no port shows it
+   ============================================ ================================================
+   unit 2's bank toggle set to 1 where it       with no issue, load or reset the unit's clock
+   should hold                                  runs only while the pipeline drains, and the
+                                                slots it computes then are marked empty; every
+                                                issue follows a load, which clears bank first
+   ============================================ ================================================
+
+The sign-off's own proof reports a difference at frame 4, sooner than a record
+at the pins can reach ``alpha_value``, so it does not come from a sequence at
+the tile's ports. Twelve more seeds of ``stall``, ``stall_long``, ``idle`` and
+``reset_random`` pass with the mutant on.
 
 The added bins came after the whole run R13, so that run's tile bench is the
 one without them. ``signoff run signoff/sdm_tile.toml --only
 lock,design,bench,coverage,mutants`` with the new bins passed (100% of lines,
 99.1% of branches, 29 of 30 and 20 of 20 mutants), and the seed-11 draw then
-catches the scale mutant. The top's mutants were drawn with the default seed
-only.
+catches the scale mutant. With the seed-12 bins and the ``rec_ready`` check
+as well, the same run gives the same figures. The seed-11 draw then catches 29
+of 30 and 17 of 20, and its survivors are four of the five in the table above
+(the proof now finds unit 3's bank-1 load equivalent). The seed-12 draw
+catches 30 of 30 and 19 of 20. The top's mutants were drawn with the default
+seed only.
 
 Own checks
 ----------

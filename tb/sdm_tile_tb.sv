@@ -14,6 +14,10 @@ module sdm_tile_tb;
   localparam int HEADER_TO_ALPHA = CAPTURE_TO_ALPHA + 1;
   localparam int RISE_TO_ALPHA = FEED_DELAY + HEADER_TO_ALPHA;
 
+  // A header on the pins in cycle H is in staging from H+2, so rec_ready must
+  // be low by H+3.
+  localparam int HEADER_TO_READY_LOW = 3;
+
   localparam int RESET_CYCLES = 16;
   // The top spends three of the sixteen reset cycles ahead of the tile pins, so
   // alpha_valid must be low from the thirteenth reset cycle at the pins on.
@@ -151,6 +155,7 @@ module sdm_tile_tb;
   bit burst_active;
   int burst_bin;
   int header_time;
+  int header_sent;
   int next_bin;
   int available_time;
   bit have_last;
@@ -285,6 +290,11 @@ module sdm_tile_tb;
     bit rise;
     rise = rec_ready === 1'b1 && !ready_previous;
     ready_previous = rec_ready === 1'b1;
+    if (header_sent >= 0 && now >= header_sent + HEADER_TO_READY_LOW) begin
+      if (rec_ready !== 1'b0)
+        fail($sformatf("rec_ready still high %0d cycles after the header", now - header_sent));
+      header_sent = -1;
+    end
     if (!rise) return;
     event_rise = 1'b1;
     if (request_pending) begin
@@ -354,6 +364,7 @@ module sdm_tile_tb;
     rec_scale = cases[base][31:16];
     burst_active = 1'b0;
     request_pending = 1'b0;
+    header_sent = now;
 
     queue_bin[(queue_head + queue_count) % QUEUE_DEPTH] = burst_bin;
     queue_header[(queue_head + queue_count) % QUEUE_DEPTH] = now;
@@ -380,6 +391,7 @@ module sdm_tile_tb;
     if (burst_active) bins_lost++;
     burst_active = 1'b0;
     request_pending = 1'b0;
+    header_sent = -1;
     have_last = 1'b0;
     resets_done++;
   endtask
@@ -604,6 +616,7 @@ module sdm_tile_tb;
     burst_active = 1'b0;
     burst_bin = 0;
     header_time = 0;
+    header_sent = -1;
     next_bin = first_bin;
     available_time = 0;
     have_last = 1'b0;

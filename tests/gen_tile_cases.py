@@ -251,6 +251,11 @@ def edges(rng):
                             (72, [FAR_POINT]), (96, [FAR_POINT]), (150, [FAR_POINT]),
                             (160, [high_line]), (176, [high_line]), (200, [high_line])):
         cases.add(len(segments), 13, [0, 1] * 8, segments, None, scale=scale)
+
+    # A 69-pixel line that ends 6 pixels into the bin. Every pixel projects at
+    # 0.9 to 1.15 of its length, so dot*recip_m lies near 2^36 on both sides of
+    # the clamp, with bit 20 of dot and bit 14 of recip_m set throughout.
+    cases.add_every_slot((-1000, centre(8), 1100, 0), 14, [0] * 16, width=1024)
     return cases
 
 
