@@ -68,8 +68,10 @@ ci:
 # Whole sign-off: every level to GDS, the sign-off command on each, the Vt
 # recovery ECO and its sign-off at both levels, the project's own checks on
 # the final layouts, and the hand-off views with their checks. RECORD=--record
-# renews runs/signoff.csv from the runs. Each whole run takes SIGNOFF_CORES.
+# renews runs/signoff.csv from the runs, and RELEASE=--release applies the
+# release bars at every level. Each whole run takes SIGNOFF_CORES.
 RECORD ?=
+RELEASE ?=
 SIGNOFF_CORES ?= 12
 SIGNOFF_STEPS := signoff-tile signoff-top signoff-vt-tile signoff-vt-top vt-leakage \
     check-floorplan-tile check-floorplan-top check-vt-final check-vt-recovered \
@@ -79,9 +81,9 @@ SIGNOFF_STEPS := signoff-tile signoff-top signoff-vt-tile signoff-vt-top vt-leak
 .PHONY: signoff signoff-tile signoff-top equiv-tile-final equiv-top-final check-flat-timing-vt \
     check-vt-final
 signoff-tile: tile
-	$(SIGNOFF) run signoff/$(TILE).toml $(RECORD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TILE)
+	$(SIGNOFF) run signoff/$(TILE).toml $(RECORD) $(RELEASE) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TILE)
 signoff-top: top
-	$(SIGNOFF) run signoff/$(TOP).toml $(RECORD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)
+	$(SIGNOFF) run signoff/$(TOP).toml $(RECORD) $(RELEASE) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)
 equiv-tile-final:
 	$(MAKE) --no-print-directory EQUIV_STAGE=6_final equiv-tile
 equiv-top-final:

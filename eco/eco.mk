@@ -120,6 +120,6 @@ check-vt-recovered-fault: $(VT_FAULT_DEF)
 
 # sign-off of the recovered levels
 signoff-vt-tile: vt-tile
-	$(SIGNOFF) run signoff/$(TILE).vt.toml $(RECORD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TILE)_vt
+	$(SIGNOFF) run signoff/$(TILE).vt.toml $(RECORD) $(RELEASE) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TILE)_vt
 signoff-vt-top: vt-top
-	$(SIGNOFF) run signoff/$(TOP).vt.toml $(RECORD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)_vt
+	$(SIGNOFF) run signoff/$(TOP).vt.toml $(RECORD) $(RELEASE) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(TOP)_vt
