@@ -102,11 +102,13 @@ cells that remain.
 Registers on port paths must stay within 5% of the period (47 ps) of their
 mean clock arrival. The clock stage gives a register more than 20 ps late a
 clock buffer of its own, fed from higher in the tree. Placement estimates put
-the port registers' mean about 70 ps later than routing does, so early ones
+the port registers' mean about 40 ps later than routing does, so early ones
 are corrected after routing: the routed ECO gives each port register more
 than 30 ps ahead of the routed mean a buffer below its leaf. On the layout of
-R14 this was the head of a scan chain beside buffer 6, 44 ps early. The inter-clock skew at the crossing registers must stay
-within 30 ps at SS and FF, measured in flat timing.
+R14 this was the head of a scan chain beside buffer 6, 43 ps early.
+
+The inter-clock skew at the crossing registers must stay within 30 ps at SS
+and FF, measured in flat timing.
 
 The ``clk`` branch to the crossing registers in the spine's middle winds
 through about ten buffers and 400 um of wire to meet the tiles' latency,
@@ -122,12 +124,17 @@ corners come nearer, stopping while ``cfg_clk`` is still ahead, since routing
 makes it 10 to 20 ps later than the placement estimate.
 
 The copies can only match the ``clk`` leaves' mean. Their spread is the tree
-builder's, and it can hang a crossing register on a leaf of another group: on
-the first bump-array top, two bits of ``alphas_total`` sat on collector leaves
-55 ps after the other crossing registers, which put 28 register pairs over
-30 ps at SS. So, before the copies go in, each ``clk`` crossing register more
-than 10 ps from the crossing registers' median arrival moves to the nearest
-leaf that already clocks crossing registers inside that band.
+builder's, and it can hang a few crossing registers on a leaf of another
+group: on the first bump-array top, two bits of ``alphas_total`` sat on
+collector leaves 55 ps after the other crossing registers, which put 28
+register pairs over 30 ps at SS. Placement estimates don't show such leaves
+(they spread the crossing registers over 30 ps where routing gives 4 ps), and
+moving every register that the estimate put 10 ps off moved 130 registers and
+overloaded their new leaves. So the routed ECO finds the ``clk`` registers on
+paths to and from ``cfg_clk`` on the extracted wires, and moves each one more
+than 12 ps from their median arrival to the nearest leaf that clocks crossing
+registers inside that band, at most four to a leaf. On R14 it moved two
+``tile_enable`` and divider bits that were 24 ps late.
 
 In ``shift`` mode the tester drives both clocks at 10 ns with ``scan_en`` high.
 In ``func`` mode ``scan_en`` is held low by case analysis. ``scan_en`` is a

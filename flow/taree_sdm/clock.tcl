@@ -136,50 +136,6 @@ foreach inst [slave_registers] {
 if {![dict size [dict get $crossing clk]] || ![dict size [dict get $crossing cfg_clk]]} {
     error "clock: no crossing registers on clk and cfg_clk among $slave_pattern"
 }
-
-# Outlying crossing registers
-# The tree builder can hang a crossing register on a leaf of another group:
-# on the bump-array top, alphas_total's two low bits sat on collector leaves
-# 55 ps after the other crossing registers, which no trunk at the cfg_clk
-# root can match. Each clk crossing register more than 10 ps from the
-# crossing registers' median moves to the nearest leaf that already clocks
-# crossing registers inside that band.
-set clk_arrivals {}
-dict for {inst path} [dict get $crossing clk] {
-    dict set clk_arrivals $inst [clock_arrival_in $inst clk func_SS]
-}
-set median [lindex [lsort -real [dict values $clk_arrivals]] [expr {[dict size $clk_arrivals] / 2}]]
-set band_leaves {}
-dict for {inst arrival} $clk_arrivals {
-    if {abs($arrival - $median) <= 10.0} {
-        dict set band_leaves [[$inst findITerm CLK] getNet] 1
-    }
-}
-set moved 0
-dict for {inst arrival} $clk_arrivals {
-    if {abs($arrival - $median) <= 10.0} continue
-    lassign [$inst getLocation] x y
-    set nearest {}
-    foreach leaf [dict keys $band_leaves] {
-        lassign [[clock_driver $leaf] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $leaf]
-        }
-    }
-    set pin [$inst findITerm CLK]
-    set old_leaf [$pin getNet]
-    $pin disconnect
-    $pin connect [lindex $nearest 1]
-    dict set crossing clk $inst [lindex [clock_path $inst] 1]
-    incr moved
-    puts [format "clock: %s moves from %s (%.1f ps, median %.1f) to %s, %.1f um away" [$inst getName] \
-        [$old_leaf getName] $arrival $median [[lindex $nearest 1] getName] [expr {[lindex $nearest 0] / double([$block getDbUnitsPerMicron])}]]
-}
-if {$moved} {
-    estimate_parasitics -placement
-}
-
 lassign [crossing_gaps] slow fast
 puts [format "clock: cfg_clk's own tree is %.1f ps ahead of clk at SS, %.1f ps at FF" $slow $fast]
 
