@@ -236,20 +236,19 @@ come out of the margin that the block leaves.
    ============================================ ========= =========
    skew at the 2,766 crossing register pairs    SS        FF
    ============================================ ========= =========
-   worst pair, flat timing (R10)                18.9 ps   8.1 ps
    worst pair, flat timing (R13)                35.9 ps   18.1 ps
+   worst pair, flat timing (R14)                10.6 ps   6.6 ps
    the block's limit                            30 ps     30 ps
-   left for skew between the pins, R13          none      11.9 ps
+   left for skew between the pins, R14          19.4 ps   23.4 ps
    ============================================ ========= =========
 
-On the R10 layout the block left 11.1 ps at SS and 21.9 ps at FF for skew
-between the pins. The delivered layout (R13, with the bump-array grid) is
-itself 5.9 ps over the limit at SS on 28 pairs, an open item, so at SS it
-leaves nothing for skew between the pins until that is fixed. The chip must
-deliver the rising edges of ``clk`` and ``cfg_clk`` at the two pins as
-closely aligned as it can, and the sum of its pin skew and the block's 35.9 ps
-has not been timed. Jitter beyond the uncertainties above is not covered
-either.
+On R13 two ``alphas_total`` registers sat on late leaves and the block was
+itself 5.9 ps over the limit at SS. The routed ECO now moves such registers to
+the crossing registers' leaves (see *Taree-SDM implementation plan*,
+Clocking), which leaves 19.4 ps at SS and 23.4 ps at FF for skew between the
+two pins. The chip must deliver the rising edges of ``clk`` and ``cfg_clk``
+at the two pins within that. Jitter beyond the uncertainties above is not
+covered.
 
 The port budgets count from the clock as it reaches the block's registers,
 not from the pin. On the R10 layout the mean arrival of ``clk`` at the

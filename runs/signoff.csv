@@ -33,10 +33,10 @@ taree_sdm,core_area_um2,155814
 taree_sdm,die_area_um2,159315
 taree_sdm,excepted_endpoints,0
 taree_sdm,exceptions,1
-taree_sdm,hold_slack_ns,0.014149
+taree_sdm,hold_slack_ns,0.015375
 taree_sdm,period_ns,0.943
 taree_sdm,power_mw,204.089
-taree_sdm,setup_slack_ns,0.069152
+taree_sdm,setup_slack_ns,0.064849
 taree_sdm,synth_cells,16324
 taree_sdm,timed_endpoints,29102
 taree_sdm,wire_length_um,502897
@@ -46,11 +46,11 @@ taree_sdm.vt,core_area_um2,155814
 taree_sdm.vt,die_area_um2,159315
 taree_sdm.vt,excepted_endpoints,0
 taree_sdm.vt,exceptions,1
-taree_sdm.vt,hold_slack_ns,0.015039
+taree_sdm.vt,hold_slack_ns,0.015375
 taree_sdm.vt,own_leakage_mw,0.00423801
 taree_sdm.vt,period_ns,0.943
 taree_sdm.vt,power_mw,203.099
-taree_sdm.vt,setup_slack_ns,-0.001341
+taree_sdm.vt,setup_slack_ns,0.001818
 taree_sdm.vt,synth_cells,16324
 taree_sdm.vt,timed_endpoints,29102
 taree_sdm.vt,wire_length_um,502897
