@@ -65,8 +65,11 @@ latency of every bin that reaches an idle tile against ``PORT_LATENCY`` (53 to
                                          ``TILE_ENABLE`` and ``cfg_rst_n`` mid-traffic
    ``bursts``                            a list at every offset of a read burst, also with one
                                          enabled tile; ``tready`` falling and rising in each
-                                         cycle of a burst
-   ``transitions``                       8 to 4, 4 to 8, 5 to 0, 0 to 5, latency per column
+                                         cycle of a burst, and header-only lists at every
+                                         offset of buffer 7's burst
+   ``transitions``                       8 to 4, 4 to 8, 5 to 0, 0 to 5, latency per column,
+                                         and lines that reach the high and low columns of
+                                         every unit's projection product, in every tile
    ``malformed``                         malformed lists, fragments, ``rst_n`` at every beat
                                          position of a list
    ``backpressure``, two seeds           random ``tready``, a receiver that waits for
@@ -93,8 +96,11 @@ every bin start before anything reads it, so no input sequence shows the
 mutant at the ports, and a proof on the sequencer agrees.
 
 The top reaches 100% of lines and 99.6% of branches. Its benches catch 28 of 30
-mutants over all modules and 16 of 20 in control logic. Six survive, and none
-can reach the top's ports:
+mutants over all modules and 17 of 20 in control logic. Five survive, and none
+can reach the top's ports. The table also keeps a unit's issue stuck high,
+which survived earlier runs of this draw. The sign-off command now sets it
+aside by its rule for reads that no output uses, and the mutant drawn in its
+place is caught.
 
 .. table::
 
@@ -183,8 +189,69 @@ catches the scale mutant. With the seed-12 bins and the ``rec_ready`` check
 as well, the same run gives the same figures. The seed-11 draw then catches 29
 of 30 and 17 of 20, and its survivors are four of the five in the table above
 (the proof now finds unit 3's bank-1 load equivalent). The seed-12 draw
-catches 30 of 30 and 19 of 20. The top's mutants were drawn with the default
-seed only.
+catches 30 of 30 and 19 of 20.
+
+The top's mutants were drawn a second time with ``--seed 11`` (``--only
+drc,mutants``). The draw passed its bars and left six survivors, of which
+three are now caught.
+
+Two sit in tile 1's projection product. A stuck-at-0 carry in column 34 of
+unit 0 takes 2^34 off ``dot*recip_m``. The bits that feed it are set only
+when ``dot`` is 2^19 or more, so only a long line that starts far outside the
+bin and passes near the pixel shows it, and no random list in that unit did.
+A carry input stuck at 1 in column 14 of unit 3 adds 2^14. With the host's
+reciprocal of any line longer than half a pixel, that moves the offsets by
+less than one step of 1/256 pixel, so it shows only where a floor happens to
+flip. Two such long lines and two lists with raw reciprocal fields
+(``recip_e`` of 1 and 2) now go to every tile in every unit's slot at the end
+of ``transitions``, with a 64-pixel feather. The long lines change up to 208
+alphas of a bin under the first mutant, and the raw ones up to 52 alphas of a
+bin, by a few steps, under the second.
+
+The third is buffer 7's reservation left out of the loader's ``tile_ok``,
+which lets the loader take a header for a buffer in a read burst. A list
+with segments still waits, because every segment beat checks the
+reservation. A header-only list, though, is written in its closing cycle and
+lands inside the burst, where the RAM's one port takes the read address and
+the header is written over the word being read. ``bursts`` now sends
+header-only lists, each with its own backdrop, to buffer 7 at every offset of
+its burst, and the lost header gives a bin of wrong alphas.
+
+The other three cannot reach the top's ports:
+
+.. table::
+
+   ============================================ ================================================
+   mutant (top, seed 11)                        why no port shows it
+   ============================================ ================================================
+   bit 28 of ``MALFORMED_LISTS`` stuck at 0     the counter only counts up from reset or a
+                                                clear, and every malformed list or fragment
+                                                ends with ``tlast`` and a cycle of low
+                                                ``tready``. Bit 28 first rises after 2^28 of
+                                                them, over 5*10^8 cycles or more than ten
+                                                hours of simulation
+   tile 6's ``root_valid`` without reset        ``rst_n`` lasts 16 cycles at least, and the
+                                                tile's reset register as long. The root clock
+                                                is open in reset, ``combined_valid`` clears at
+                                                the first edge, and the eight stages hold only
+                                                zeros by the ninth. The scale load it allows in
+                                                reset is redone at the first pixel of every bin
+   tile 4's ``staging_full`` cleared while      it differs only while a staged header waits for
+   ``bin_start`` is low                         a busy tile before the last issue, which the
+                                                feeder's timing never allows (as for tile 3's
+                                                ``~busy`` above). The extra cycle that it keeps
+                                                after a bin start changes nothing, since
+                                                ``busy`` is then set and the count is 0
+   ============================================ ================================================
+
+Monitors added to a scratch copy of the RTL, in all nine runs, saw no staged
+header wait while its tile was busy and no tile reset shorter than nine
+cycles after the first reset.
+
+With the new lists the seed-11 draw catches 29 of 30 mutants and 18 of 20 in
+control logic, where it caught 26 of 30 and 18 of 20 before, and its
+survivors are the three in the table. ``signoff run signoff/taree_sdm.toml
+--only design,bench,coverage,mutants`` gives the default draw's figures above.
 
 Own checks
 ----------

@@ -516,7 +516,7 @@ def registers(rng):
 
 def bursts(rng):
     """Lists landing across read bursts, and tready falling across them."""
-    p = Program("bursts", watchdog=60000)
+    p = Program("bursts", watchdog=80000)
     p.reset()
 
     # the sweeps only move lists in time, so a small pool of bins will do
@@ -566,8 +566,47 @@ def bursts(rng):
             p.send(next(picks))
         p.op(OP_PULSE, a=186 + 3 * step, b=(48, 3, 64, 1)[step % 4])
     p.drain()
+
+    # A header-only list is written whole in the closing cycle after its one
+    # beat, so a header taken while the buffer is reserved lands in the burst.
+    # Buffer 7 has the longest bus, and each list has its own backdrop, so a
+    # header lost to a read shows.
+    p.write(m.TILE_ENABLE, 0x80)
+    for _ in range(2):
+        p.send(next(picks))
+    for offset in range(184, 232):
+        p.op(OP_ALIGN, a=7, b=offset)
+        p.send(list_beats([], rng.randrange(16), [rng.choice((-1, 0, 0, 1)) for _ in range(16)]))
+    p.drain()
+    p.write(m.TILE_ENABLE, 0xFF)
     p.counters()
     return p
+
+
+def projection_lists(layer):
+    """Lists that reach the high and the low columns of the projection product.
+
+    The first two lines start far outside the bin and cross it, so dot reaches
+    2^19 and dot*recip_m 2^34. The other two carry reciprocal fields that the
+    host never sends (recip_e of 1 and 2), so a product bit at 2^14 is worth
+    4096 or more in t. Each goes in every unit's slot, behind far points.
+    """
+    tests = [m.encode_segment(-893, -1518, 1212, 1858),
+             m.encode_segment(-1327, 240, 1569, -120)]
+    for ax, ay, dx, dy, recip_m, recip_e in ((132, 259, 4, -8, 14, 1), (20, 55, 10, 21, 15, 2)):
+        dot0 = (8 - ax) * dx + (8 - ay) * dy
+        cross0 = (8 - ax) * dy - (8 - ay) * dx
+        tests.append(m.encode_segment_fields(ax, ay, dx, dy, recip_m, recip_e, dot0, cross0))
+    far = m.encode_segment(2000, 2000, 0, 0)
+    lists = []
+    for test in tests:
+        crossing = m.decode_segment(test)
+        backdrop = backdrop_of([(crossing["ax"], crossing["ay"], crossing["dx"], crossing["dy"])])
+        for slot in range(m.SEGMENT_UNITS):
+            segments = [far] * slot + [test]
+            header = m.encode_header(len(segments), layer, backdrop)
+            lists.append([header] + segments)
+    return lists
 
 
 def transitions(rng):
@@ -597,6 +636,14 @@ def transitions(rng):
                 p.send(square)
             else:
                 p.send(random_list(rng, count))
+    p.drain()
+
+    # every tile and unit through the far ends of the projection product
+    layer = 9
+    p.write(m.FEATHER_WIDTH + 4 * layer, 1024)
+    for beats in projection_lists(layer):
+        for _ in range(m.TILES):
+            p.send(beats)
     p.drain()
     p.counters()
     return p
