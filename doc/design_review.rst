@@ -11,7 +11,9 @@ area array of bumps, and a reviewer who had no part in the change, given only
 the requirements and the revised plan, worked the cases of rows 15 to 20
 through it. Each row below has its failing case, the fix that is now in the
 specification or plan (or the reason for none), and the test or run that
-covers it.
+covers it. Every testbench run named below is part of the bench check of the
+sign-off command at its level, and every ``make`` target part of
+``make signoff``, both in the whole run R14.
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +90,11 @@ covers it.
        crossing missed hold at FF by 80 to 100 ps and lost 275 ps of setup at
        SS.
      - medium
-     - ``cfg_clk`` gets the same insertion target as ``clk``, and the skew at
-       the crossing registers is held within 30 ps at SS and FF.
-     - ``make check-flat-timing``: fails, 71 ps of skew at SS (16 ps at FF) against 30 ps, open in the pending list
+     - ``cfg_clk``'s root takes copies of the ``clk`` buffers on the path to
+       the crossing registers, and the routed ECO moves crossing registers
+       that sit on outlying leaves, so that the skew at the crossing
+       registers stays within 30 ps at SS and FF.
+     - ``make check-flat-timing`` in the whole run R14: 10.6 ps at SS and 6.6 ps at FF, no pair over 30 ps (71 ps at SS before the copies, 35.9 ps in R13)
    * - 10
      - The SRAM's typical-only view needs a 10% derate, and its 50 ps input
        hold fails at FF with a flop beside it.
@@ -105,9 +109,9 @@ covers it.
      - medium
      - The split is 2.4% at the top and 0.6% in the tile, with bumps modelled
        as pad-sized sources, one over each buffer pair.
-     - ``signoff run`` ir: the tile passes its 0.6% (R07, R10). The top's drop
+     - ``signoff run`` ir: the tile passes its 0.6% (R07, R10, R14). The top's drop
        failed with a bump over each buffer pair (R09, 19.03%) and passes on the
-       area array of row 16 (R11)
+       area array of row 16 (R11, R14)
    * - 12
      - A receiver that raises ``tready`` only after it sees ``tvalid`` hangs
        the block, because a stall derived from ``tready`` alone freezes an
@@ -152,7 +156,7 @@ covers it.
      - No change of the grid. The plan states the model's figures and the
        sign-off figure of the built top, and lists the two grid changes that
        would cut the pin term.
-     - ``signoff run`` ir on the top: 1.34%, 9.36 mV against 16.8 mV (R11)
+     - ``signoff run`` ir on the top: 1.34%, 9.36 mV against 16.8 mV (R11; 1.34% in R14)
    * - 17
      - One strap end at a pad carries 21 to 24% of the bump's current, not an
        eighth, so the worst pad exit beside an SRAM pair is 1.61 mA/um. With
@@ -175,7 +179,7 @@ covers it.
      - medium
      - The plan states the spine's follow-pin rails, its M5 and M6 straps and
        the SRAMs' own M5 grid, as the floorplan builds them.
-     - ``signoff run`` grid on the top (R11)
+     - ``signoff run`` grid on the top (R11, R14)
    * - 20
      - The chip table gave no bump class, coordinates or tolerance, gave the
        interior current a bump only, and the tile power sum was 123.0 for

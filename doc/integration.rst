@@ -10,10 +10,10 @@ at 1,886 ps, divided from the same source. The port and register behaviour is
 in *Taree-SDM interface*, and the floorplan and power plan that this page
 draws on are in *Taree-SDM implementation plan*.
 
-The block is not yet signed off as a whole. The verdicts of both levels come
-from the final sign-off run (R13) and are entered in the run table of *Runs*.
-The figures below name the run that made them, and the last section lists
-what has and has not been run.
+The block is signed off at both levels, before and after the Vt recovery, in
+the whole sign-off run R14, whose verdicts are entered in the run table of
+*Runs*. The figures below name the run that made them, and the last section
+lists what has and has not been run.
 
 Outline
 -------
@@ -205,8 +205,8 @@ The worst VDD point is in ``u_tile_4`` and the worst VSS point in
 bumps. Each pad is modelled as source points every micron along its own
 net's two M9 straps (34 points a pad), so the pad, its vias, the bumps and
 the package are not in them. The SRAMs' share of the current comes from the
-typical-only model, so the figures are estimates. The verdict of the drop in
-the final sign-off run (R13) is in the run table of *Runs*.
+typical-only model, so the figures are estimates. The sign-off run R14 read
+1.34% on the top and 0.24% on the tile, within their shares.
 
 Clocks
 ------
@@ -251,9 +251,9 @@ at the two pins within that. Jitter beyond the uncertainties above is not
 covered.
 
 The port budgets count from the clock as it reaches the block's registers,
-not from the pin. On the R10 layout the mean arrival of ``clk`` at the
-registers is 534 ps at SS, 377 ps at TT and 288 ps at FF, and that of
-``cfg_clk`` 528, 375 and 288 ps. The Liberty models carry these insertion
+not from the pin. On the R14 layout the mean arrival of ``clk`` at the
+registers is 496 ps at SS, 355 ps at TT and 274 ps at FF, and that of
+``cfg_clk`` 490, 356 and 279 ps. The Liberty models carry these insertion
 delays from the clock pins.
 
 Resets
@@ -427,7 +427,7 @@ Some limits of the views, which the chip's own analysis should allow for:
 
 ``HANDOFF_STAGE=6_final`` builds the same views from the layouts before the
 recovery ECO. The ECO only swaps cells toward RVT by slack, so every place,
-wire and via stays. Leakage at TT (0.7 V, 25 C) on the R10 layouts fell as
+wire and via stays. Leakage at TT (0.7 V, 25 C) on the R14 layouts fell as
 below.
 
 .. table::
@@ -435,10 +435,10 @@ below.
    ============================== ============ ============ =========== ========================
    level                          before       after        recovered   mix after
    ============================== ============ ============ =========== ========================
-   tile                           17.086 uW    8.845 uW     48.2%       RVT 93.8%, SLVT 2.1%
-   top's own cells                6.676 uW     3.541 uW     47.0%       RVT 99.7%, SLVT 0.3%
-   eight tiles and the top        143.4 uW     74.3 uW      48.2%
-   the block with the SRAMs       1,174.6 uW   1,105.5 uW               estimate, 1,031.2 uW of
+   tile                           19.715 uW    9.856 uW     50.0%       RVT 93.8%, SLVT 2.4%
+   top's own cells                7.567 uW     4.882 uW     35.5%       RVT 98.8%, SLVT 0.9%
+   eight tiles and the top        165.3 uW     83.7 uW      49.3%
+   the block with the SRAMs       1,196.5 uW   1,114.9 uW               estimate, 1,031.2 uW of
                                                                         it from the SRAM model
    ============================== ============ ============ =========== ========================
 
@@ -473,32 +473,31 @@ What has been run
    ====================================== ============================================================
    run                                    result
    ====================================== ============================================================
-   tile, whole sign-off (R07)             SIGNOFF PASS, setup +46.2 ps at SS, hold +8.4 ps at FF
-   tile, whole sign-off on the R10        every check passes but the record comparison, whose
-   layout                                 recorded wire length is R07's
-   top, whole sign-off (R09)              28 checks pass, the drop fails on the old bump plan
-   top, the checks that the grid does     all pass (setup +61.1 ps at SS, hold +15.4 ps at FF), the
-   not touch, R10 layout                  levels check fails only on the tile's record comparison
-   top, drop analysis with the bump       grid and drop pass, 1.34% on VDD and 1.31% on VSS
-   array
-   flat timing (R10)                      crossing skew within 30 ps, tile port budgets met
-   hand-off views and their checks,       all pass, as in the table above
-   R10 layouts
-   leakage before and after the ECO       both levels recover leakage, as above
+   whole sign-off from a clean checkout   SIGNOFF PASS at ``sdm_tile``, ``taree_sdm``,
+   (R14)                                  ``sdm_tile.vt`` and ``taree_sdm.vt``; setup at SS +34.5,
+                                          +64.8, +13.3 and +1.8 ps, hold at FF +8.0, +15.4, +8.0
+                                          and +15.4 ps
+   own checks in the same run             all 19 steps pass: floorplan, Vt mix, leakage, cells,
+                                          scan shift of all 17 chains, four-state, flat timing and
+                                          port skew of the closed and recovered netlists (crossing
+                                          skew 10.6 ps at SS), equivalence, views and their checks
+   other DRC windows and mutants          ``--seed 11`` and ``--seed 12`` at the tile (R13 layout),
+                                          ``--seed 11`` at the top (layout of commit 3f9aa65): no
+                                          DRC violation; the mutants' survivors are caught by added
+                                          tests or argued in the verification overview
    ====================================== ============================================================
+
+The verdicts of ``signoff run --release`` on each level are recorded in
+*Runs*.
 
 Not run, or open:
 
-- The final whole sign-off of both levels on the recovered layouts (R13).
-  Its verdicts, and the sign-off of the recovery ECO and its Vt mix, are in
-  the run table of *Runs*.
-- DRC and LVS of the top with the bump-array grid, which R13 runs.
-- The DRC windows outside the sample that the sign-off command draws.
+- The DRC windows outside the samples that the sign-off command drew.
 - LVS with devices. ASAP7 has no LVS deck, so sign-off traces the GDS's metal
   and vias to the cells' pins and extracts no device.
 - Dynamic drop. The drop figures are static only.
-- The two current-density items of the bump straps and the M7 straps over
-  the SRAMs, which stay open.
+- The two current-density items of the pad exits on the M8 and M9 straps and
+  of the M7 straps over the SRAMs, which stay open.
 - A shift-mode Liberty model, a check of the tile's TT model, and at-speed
   capture timing.
 - The fault targets of the view checks (``make check-views-fault``), which

@@ -182,7 +182,7 @@ the tile's ports. Twelve more seeds of ``stall``, ``stall_long``, ``idle`` and
 ``reset_random`` pass with the mutant on.
 
 The added bins came after the whole run R13, so that run's tile bench is the
-one without them. ``signoff run signoff/sdm_tile.toml --only
+one without them. The whole run R14 has them all. ``signoff run signoff/sdm_tile.toml --only
 lock,design,bench,coverage,mutants`` with the new bins passed (100% of lines,
 99.1% of branches, 29 of 30 and 20 of 20 mutants), and the seed-11 draw then
 catches the scale mutant. With the seed-12 bins and the ``rec_ready`` check
@@ -252,6 +252,8 @@ With the new lists the seed-11 draw catches 29 of 30 mutants and 18 of 20 in
 control logic, where it caught 26 of 30 and 18 of 20 before, and its
 survivors are the three in the table. ``signoff run signoff/taree_sdm.toml
 --only design,bench,coverage,mutants`` gives the default draw's figures above.
+These lists came after the whole run R14, whose top bench is the one before
+them; the two runs above are their record.
 
 Own checks
 ----------

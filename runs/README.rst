@@ -39,4 +39,6 @@ use ideal clocks. A record of each run is beside this page.
    R13  3285c18, clean clone   all       sign-off  tile +37.0  0        +8.2     0          0       8,255 um2 tile,   PASS tile, top, tile.vt; FAIL top.vt setup
                                                    top +69.2            +14.1                       159,315 um2 top   -1.3 ps; own flat skew 35.9 ps; 15 of 20
                                                                                                                   steps pass
+   R14  97b9569, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       8,255 um2 tile,   SIGNOFF PASS at all four; flat skew 10.6 ps;
+                                                   top +64.8            +15.4                       159,315 um2 top   top.vt +1.8 ps; 19 of 19 steps pass
    ==== ====================== ========= ========= =========== ======== ======== ========== ======= ================= ============================================
