@@ -103,3 +103,22 @@ of the M7 straps over the SRAMs, which no check measures.
    :width: 480
 
 The routed top of this run, drawn by ``make doc-pictures``.
+
+Release runs (R15)
+------------------
+
+``signoff run --release`` then ran on the same layouts at commit f16dd3d,
+which adds the top bench's seed-11 lists and this run's record to 97b9569. The
+release bars compare every figure with the record written by R14.
+
+.. code-block:: text
+
+   SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sdm_tile.vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS taree_sdm.vt: 31 passed; not applicable: antenna, rebuilt, faults
+
+The recovered configurations are each level's final ones. A release run of
+the closed top (``taree_sdm``) was started beside the recovered top's and
+stopped when the two together ran the machine out of memory (47 GB): its
+tools were killed and it reported errors, not a verdict. It was not run
+again, so the closed top's figures rest on R14.

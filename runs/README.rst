@@ -41,4 +41,6 @@ use ideal clocks. A record of each run is beside this page.
                                                                                                                   steps pass
    R14  97b9569, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       8,255 um2 tile,   SIGNOFF PASS at all four; flat skew 10.6 ps;
                                                    top +64.8            +15.4                       159,315 um2 top   top.vt +1.8 ps; 19 of 19 steps pass
+   R15  f16dd3d, R14 layouts   tile,     release   as R14      0        as R14   0          0       as R14            --release SIGNOFF PASS at sdm_tile,
+                               top                                                                                sdm_tile.vt, taree_sdm.vt (record R14)
    ==== ====================== ========= ========= =========== ======== ======== ========== ======= ================= ============================================
