@@ -1,4 +1,4 @@
-include = ["signoff/taree_sdm.limits.toml", "signoff/taree_sdm.power.toml"]
+include = ["signoff/taree_sdm.limits.toml", "signoff/taree_sdm.power.toml", "signoff/taree_sdm.shared.toml"]
 design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
@@ -6,14 +6,6 @@ related_clocks = [["clk", "cfg_clk"]]
 synth = "build/taree_sdm/1_synth.v"
 def = "build/taree_sdm/6_final.def"
 gds = "build/taree_sdm/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/taree_sdm.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/taree_sdm.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -24,21 +16,3 @@ name = "sdm_tile"
 lef = "build/sdm_tile/sdm_tile.lef"
 gds = "build/sdm_tile/6_final.gds"
 lib = { slow = "build/sdm_tile/sdm_tile_SS.lib", typical = "build/sdm_tile/sdm_tile_TT.lib", fast = "build/sdm_tile/sdm_tile_FF.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement; the chains feed each tile's scan_in from top flops, and the tile's own proof shows that it reads scan_in only while scan_en is high"
-
-# Bits 15:12 of every alpha lane are zero by the interface.
-[[allow]]
-what = "constant_output"
-names = ["m_axis_alpha_tdata[12]", "m_axis_alpha_tdata[13]", "m_axis_alpha_tdata[14]", "m_axis_alpha_tdata[15]", "m_axis_alpha_tdata[28]", "m_axis_alpha_tdata[29]", "m_axis_alpha_tdata[30]", "m_axis_alpha_tdata[31]", "m_axis_alpha_tdata[44]", "m_axis_alpha_tdata[45]", "m_axis_alpha_tdata[46]", "m_axis_alpha_tdata[47]", "m_axis_alpha_tdata[60]", "m_axis_alpha_tdata[61]", "m_axis_alpha_tdata[62]", "m_axis_alpha_tdata[63]", "m_axis_alpha_tdata[76]", "m_axis_alpha_tdata[77]", "m_axis_alpha_tdata[78]", "m_axis_alpha_tdata[79]", "m_axis_alpha_tdata[92]", "m_axis_alpha_tdata[93]", "m_axis_alpha_tdata[94]", "m_axis_alpha_tdata[95]", "m_axis_alpha_tdata[108]", "m_axis_alpha_tdata[109]", "m_axis_alpha_tdata[110]", "m_axis_alpha_tdata[111]", "m_axis_alpha_tdata[124]", "m_axis_alpha_tdata[125]", "m_axis_alpha_tdata[126]", "m_axis_alpha_tdata[127]"]
-reason = "bits 15:12 of each 16-bit alpha lane are zero by the interface"
-
-# Address bits 1:0 select no byte, and no register has data above bit 10.
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
-reason = "AXI4-Lite address bits 1:0 are ignored, and no register holds data in bits 31:11 or strobes above byte 1"
