@@ -20,7 +20,7 @@ FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TOP_SPEF_SS) $(FL
     $(FLAT_TILE_SPEF_SS) $(FLAT_TILE_SPEF_FF)
 
 .PHONY: check-flat-timing check-flat-timing-fault check-flat-budget-fault check-port-skew \
-    check-port-skew-fault
+    check-port-skew-fault late-clock-spef
 
 # One run: SCRIPT RUN TOP_SPEF REPORT, whose last line must say "passed".
 # Every run takes fresh netlist copies without fill, decap and tap cells,
@@ -57,6 +57,13 @@ late_tile_clock = mkdir -p $(FLAT_SCRATCH)/fault && \
         section == "*RES" && clock_net && ($$2 == pin || $$3 == pin) { $$4 = ohms; found = 1 } \
         { print } \
         END { if (!found) { print "no wire to " pin > "/dev/stderr"; exit 1 } }' $(FLAT_TOP_SPEF_SS) > $(1)
+
+# The same late clock alone, which the sign-off configurations' fault entries
+# write over the top's SPEF in their copy of the build
+LATE_CLOCK_SPEF := $(FLAT_SCRATCH)/fault/late_clock.spef
+
+late-clock-spef: $(FLAT_TOP_SPEF_SS)
+	$(call late_tile_clock,$(LATE_CLOCK_SPEF))
 
 check-flat-timing-fault: $(FLAT_INPUTS)
 	$(call late_tile_clock,$(FLAT_SCRATCH)/fault/flat_timing.spef)

@@ -26,3 +26,35 @@ reason = "bits 15:12 of each 16-bit alpha lane are zero by the interface"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "AXI4-Lite address bits 1:0 are ignored, and no register holds data in bits 31:11 or strobes above byte 1"
+
+# Faults of the project's own checks, planted in the sign-off command's copy
+# of the project as in the tile's shared file
+
+# floorplan of the placed top
+[[fault]]
+name = "floorplan_sram_mirrored"
+build = "rm -f build/checks_scratch/taree_sdm_sram_mirrored.def && make build/checks_scratch/taree_sdm_sram_mirrored.def && mv build/checks_scratch/taree_sdm_sram_mirrored.def build/taree_sdm/4_place.def"
+command = "make check-floorplan-top"
+says = "FAIL sram_0"
+needs = ["build/taree_sdm/4_place.def"]
+
+[[fault]]
+name = "floorplan_scan_inverters"
+build = "rm -f build/checks_scratch/taree_sdm_scan_broken.def && make build/checks_scratch/taree_sdm_scan_broken.def && mv build/checks_scratch/taree_sdm_scan_broken.def build/taree_sdm/4_place.def"
+command = "make check-floorplan-top"
+says = "FAIL scan_chain_"
+needs = ["build/taree_sdm/4_place.def"]
+
+# four-state reset of the RTL
+[[fault]]
+name = "four_state_bvalid"
+build = "sed -i -e '0,/s_axil_bvalid <= 1.b0;/{//d}' rtl/sdm_axil_slave.sv"
+command = "make check-four-state-rtl"
+says = "FAIL s_axil_bvalid unknown"
+
+# current density: the entry of make check-current-density goes here
+
+# The bump model is generated from the layout's M9 straps.
+[[rebuilt]]
+committed = "signoff/taree_sdm.power.toml"
+built = "build/taree_sdm/power.toml"

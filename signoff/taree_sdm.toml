@@ -16,3 +16,26 @@ name = "sdm_tile"
 lef = "build/sdm_tile/sdm_tile.lef"
 gds = "build/sdm_tile/6_final.gds"
 lib = { slow = "build/sdm_tile/sdm_tile_SS.lib", typical = "build/sdm_tile/sdm_tile_TT.lib", fast = "build/sdm_tile/sdm_tile_FF.lib" }
+
+# Flat timing and port skew of the closed netlists. The late clock is the
+# one that check-flat-timing-fault plants.
+[[fault]]
+name = "flat_timing_late_clock"
+build = "make late-clock-spef && mv build/flat_timing/fault/late_clock.spef build/taree_sdm/6_final.spef"
+command = "make check-flat-timing"
+says = "FAIL hold func_FF"
+needs = ["build/taree_sdm/6_final.v", "build/taree_sdm/6_final.spef", "build/sdm_tile/6_final.v", "build/sdm_tile/6_final.spef"]
+
+[[fault]]
+name = "port_skew_late_clock"
+build = "make late-clock-spef && mv build/flat_timing/fault/late_clock.spef build/taree_sdm/6_final.spef"
+command = "make check-port-skew"
+says = "FAIL port skew func_SS clk"
+needs = ["build/taree_sdm/6_final.v", "build/taree_sdm/6_final.spef", "build/sdm_tile/6_final.v", "build/sdm_tile/6_final.spef"]
+
+[[fault]]
+name = "flat_budget_alpha"
+build = "sed -i 's/-max 550 $alpha_out/-max 350 $alpha_out/' constraints/sdm_tile.func.sdc && grep -q -- '-max 350 $alpha_out' constraints/sdm_tile.func.sdc"
+command = "make check-flat-timing"
+says = "FAIL tile port budget output alpha_out"
+needs = ["build/taree_sdm/6_final.v", "build/taree_sdm/6_final.spef", "build/sdm_tile/6_final.v", "build/sdm_tile/6_final.spef"]

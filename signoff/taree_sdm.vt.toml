@@ -33,3 +33,62 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2"
 figure = "own_leakage_mw"
 value = "leakage_power_mw - 8 * 0.1289"
 max = 0.0058
+
+# Faults of the hand-off views' checks and of flat timing on the recovered
+# netlists, planted in the sign-off command's copy of the project. Each
+# command names with -o the views and databases whose rules lead back to the
+# layout stages, so that make takes them as built.
+
+# LEF against GDS: the pin of s_axis_seg_tvalid moved to M5, as
+# check-views-lef-fault writes it
+[[fault]]
+name = "views_lef_pin_layer"
+build = "make -o build/handoff/taree_sdm.lef -o build/handoff/taree_sdm.gds check-views-lef-fault && cp build/handoff_checks/taree_sdm_pin_moved.lef build/handoff/taree_sdm.lef"
+command = "make -o build/handoff/taree_sdm.lef -o build/handoff/taree_sdm.gds -o build/handoff/sdm_tile.lef -o build/sdm_tile/7_vt.gds check-views-lef"
+says = "FAIL pin s_axis_seg_tvalid: M5 rectangle"
+needs = ["build/handoff/taree_sdm.gds", "build/sdm_tile/7_vt.gds"]
+
+# Liberty against flat timing: 10 ps more setup on s_axis_seg_tvalid at SS
+[[fault]]
+name = "views_liberty_setup"
+build = "make -o build/taree_sdm/handoff_model.inputs build/handoff_checks/liberty/fault/taree_sdm_SS.lib && cp build/handoff_checks/liberty/fault/taree_sdm_SS.lib build/handoff/taree_sdm_SS.lib"
+command = "make -o build/taree_sdm/handoff_model.inputs -o build/handoff/taree_sdm.v -o build/handoff/sdm_tile.v -o build/handoff/taree_sdm_SS.spef -o build/handoff/taree_sdm_FF.spef -o build/handoff/sdm_tile_SS.spef -o build/handoff/sdm_tile_FF.spef -o build/handoff/sdm_tile_SS.lib -o build/handoff/sdm_tile_FF.lib check-views-liberty"
+says = "FAIL s_axis_seg_tvalid setup clk:"
+needs = ["build/handoff/taree_sdm.v", "build/handoff/sdm_tile.v", "build/handoff/taree_sdm_SS.spef", "build/handoff/taree_sdm_FF.spef", "build/handoff/sdm_tile_SS.spef", "build/handoff/sdm_tile_FF.spef"]
+release = true
+
+# scan definitions against the scan shift bench: two flops of the tile's
+# chain 0 exchanged. The definitions are read together, so the top's flat
+# file no longer agrees with the tile's, and the read fails before the bench.
+[[fault]]
+name = "views_scandef_swap"
+build = "python3 checks/scandef_chains.py swap build/handoff/sdm_tile.scandef 0 build/scan/planted.scandef && mv build/scan/planted.scandef build/handoff/sdm_tile.scandef"
+command = "make -o build/handoff/sdm_tile.scandef -o build/handoff/taree_sdm.scandef -o build/handoff/taree_sdm_flat.scandef -o build/handoff/sdm_tile.v -o build/handoff/taree_sdm.v -o build/handoff/taree_sdm_flat.v check-views-scan"
+says = "differs from build/handoff/taree_sdm.scandef with the tile's chains spelled out"
+needs = ["build/handoff/sdm_tile.v", "build/handoff/taree_sdm.v", "build/handoff/taree_sdm_flat.v", "build/handoff/taree_sdm_flat.scandef"]
+
+# SDC as handed over against the committed one: 10 ps more of the input
+# budget of s_axis_seg_tvalid, as check-views-sdc-fault writes it
+[[fault]]
+name = "views_sdc_budget"
+build = "awk '/^set_input_delay 330.000 .* -max .*\\[get_ports \\{s_axis_seg_tvalid\\}\\]$/ { sub(/330.000/, \"340.000\"); moved = 1 } { print } END { exit !moved }' build/handoff/taree_sdm.func.sdc > build/handoff/planted.sdc && mv build/handoff/planted.sdc build/handoff/taree_sdm.func.sdc"
+command = "make -o build/handoff/taree_sdm.func.sdc -o build/handoff/taree_sdm.shift.sdc -o build/handoff/sdm_tile.func.sdc -o build/handoff/sdm_tile.shift.sdc -o build/taree_sdm/7_vt.odb -o build/sdm_tile/7_vt.odb -o build/sdm_tile/vt/sdm_tile_SS.lib -o build/sdm_tile/vt/sdm_tile_TT.lib -o build/sdm_tile/vt/sdm_tile_FF.lib check-views-sdc"
+says = "FAIL s_axis_seg_tvalid setup func_SS:"
+needs = ["build/taree_sdm/7_vt.odb", "build/sdm_tile/7_vt.odb"]
+release = true
+
+# flat timing and port skew of the recovered netlists, as check-flat-timing-vt
+# runs them
+[[fault]]
+name = "flat_timing_vt_late_clock"
+build = "make FLAT_TOP_SPEF=build/taree_sdm/7_vt.spef late-clock-spef && mv build/flat_timing/fault/late_clock.spef build/taree_sdm/7_vt.spef"
+command = "make -o build/taree_sdm/7_vt.v -o build/sdm_tile/7_vt.v FLAT_SCRATCH=build/flat_timing_vt FLAT_TOP_NETLIST=build/taree_sdm/7_vt.v FLAT_TILE_NETLIST=build/sdm_tile/7_vt.v FLAT_TOP_SPEF=build/taree_sdm/7_vt.spef FLAT_TILE_SPEF=build/sdm_tile/7_vt.spef check-flat-timing"
+says = "FAIL hold func_FF"
+needs = ["build/taree_sdm/7_vt.v", "build/taree_sdm/7_vt.spef", "build/sdm_tile/7_vt.v", "build/sdm_tile/7_vt.spef"]
+
+[[fault]]
+name = "port_skew_vt_late_clock"
+build = "make FLAT_TOP_SPEF=build/taree_sdm/7_vt.spef late-clock-spef && mv build/flat_timing/fault/late_clock.spef build/taree_sdm/7_vt.spef"
+command = "make -o build/taree_sdm/7_vt.v -o build/sdm_tile/7_vt.v FLAT_SCRATCH=build/flat_timing_vt FLAT_TOP_NETLIST=build/taree_sdm/7_vt.v FLAT_TILE_NETLIST=build/sdm_tile/7_vt.v FLAT_TOP_SPEF=build/taree_sdm/7_vt.spef FLAT_TILE_SPEF=build/sdm_tile/7_vt.spef check-port-skew"
+says = "FAIL port skew func_SS clk"
+needs = ["build/taree_sdm/7_vt.v", "build/taree_sdm/7_vt.spef", "build/sdm_tile/7_vt.v", "build/sdm_tile/7_vt.spef"]
