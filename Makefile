@@ -64,7 +64,7 @@ fill-top: build/$(TOP)/5_5_fill.odb
 final-top: build/$(TOP)/6_final.odb
 gds-top: build/$(TOP)/6_final.gds
 picture-top: build/$(TOP)/layout.png
-power-sources-top: build/$(TOP)/power_sources.txt
+power-sources-top: build/$(TOP)/power_sources.txt build/$(TOP)/power.toml
 
 # Input stamps: the checksums of a stage's inputs and tools. A stamp is only
 # rewritten when they change, so a stage reruns on new content, never on a
@@ -164,6 +164,11 @@ build/$(TOP)/power_sources.inputs: build/$(TOP)/6_final.odb flow/common/setup.tc
 build/$(TOP)/power_sources.txt: build/$(TOP)/power_sources.inputs
 	BLOCK=$(TOP) $(LAYOUT) flow/$(TOP)/power_sources.tcl > build/$(TOP)/power_sources.log 2>&1 \
 	    || { tail -20 build/$(TOP)/power_sources.log; exit 1; }
+
+# The committed sign-off part must equal this one ([[rebuilt]] in the top's
+# configurations).
+build/$(TOP)/power.toml: build/$(TOP)/power_sources.txt signoff/power_sources.py
+	python3 signoff/power_sources.py $< $@
 
 # layout picture, drawn from the DEF
 build/%/layout.png: build/%/layout.inputs

@@ -244,10 +244,13 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 # bump array
 # Columns and rows at the bump pitch, centred on the die, with every pad
 # inside the core. A VSS and a VDD strap are centred on each column on M9 and
-# on each row on M8, so every pad covers two M9 straps of its own net.
-set strap_width 1.6
-set strap_spacing 2.4
-set strap_pitch 8.0
+# on each row on M8, so every pad covers three M9 straps of its own net.
+# The deck states 2 um as the widest M8 and M9 wire (M8.W.5, M9.W.5), so the
+# pad exits get more straps rather than wider ones to stay within the current
+# density limit. Straps over 1 um wide keep 1 um apart (M8.S.8, M9.S.8).
+set strap_width 1.5
+set strap_spacing 1.0
+set strap_pitch 5.0
 if {abs(fmod($bump_pitch, $strap_pitch)) > 1e-6} {
     error "bump pitch $bump_pitch is not a multiple of the $strap_pitch um strap pitch"
 }
@@ -286,10 +289,15 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
+# Each SRAM draws about 13 mA through its own 16.7 um width, so it gets M7
+# straps at twice the core grid's density, bound to the instance.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells fakeram_256x128 -halo $macro_halo
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram_grid -layer M7 -width 0.544 -spacing 0.448 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
+add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram_grid -layers {M7 M8}
 
 # The spine's M5 and M6 straps stop a halo short of the tiles. Run up to the
 # edge, an M5 strap stood right over a tile's scan_in pin and the router could

@@ -66,8 +66,8 @@ for {set column 0} {$column < [llength $columns]} {incr column} {
             }
             incr under
         }
-        if {$under < 2} {
-            error [format "power sources: %d %s straps on M9 under the pad at (%.3f, %.3f), need 2" \
+        if {$under < 3} {
+            error [format "power sources: %d %s straps on M9 under the pad at (%.3f, %.3f), need 3" \
                 $under $name $x $y]
         }
         dict incr pads $name
