@@ -191,9 +191,11 @@ FORCE:
 # Checks, sign-off and CI
 include tools/equivalence.mk
 -include checks/checks.mk
+include checks/power.mk
 include checks/scan.mk
 include checks/timing.mk
 include flow/handoff.mk
+include flow/report.mk
 include project.mk
 include eco/eco.mk
 

@@ -76,7 +76,7 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_STEPS := signoff-tile signoff-top signoff-vt-tile signoff-vt-top vt-leakage \
     check-floorplan-tile check-floorplan-top check-vt-final check-vt-recovered \
     check-cells check-scan check-four-state check-flat-timing check-port-skew \
-    check-flat-timing-vt equiv-tile-final equiv-top-final views check-views
+    check-flat-timing-vt check-current-density equiv-tile-final equiv-top-final views check-views
 
 .PHONY: signoff signoff-tile signoff-top equiv-tile-final equiv-top-final check-flat-timing-vt \
     check-vt-final

@@ -52,7 +52,6 @@ build = "sed -i -e '0,/s_axil_bvalid <= 1.b0;/{//d}' rtl/sdm_axil_slave.sv"
 command = "make check-four-state-rtl"
 says = "FAIL s_axil_bvalid unknown"
 
-# current density: the entry of make check-current-density goes here
 
 # The bump model is generated from the layout's M9 straps.
 [[rebuilt]]

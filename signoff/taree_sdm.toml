@@ -39,3 +39,12 @@ build = "sed -i 's/-max 550 $alpha_out/-max 350 $alpha_out/' constraints/sdm_til
 command = "make check-flat-timing"
 says = "FAIL tile port budget output alpha_out"
 needs = ["build/taree_sdm/6_final.v", "build/taree_sdm/6_final.spef", "build/sdm_tile/6_final.v", "build/sdm_tile/6_final.spef"]
+
+# current density: the busiest M9 strap of the worst pad narrowed to a
+# quarter of its width in the 6_final DEF
+[[fault]]
+name = "current_density_strap_narrowed"
+build = "make CHECK_DENSITY_STAGE=6_final check-current-density > /dev/null; python3 checks/fault_strap.py build/taree_sdm/6_final.def build/checks_scratch/current_density_6_final.rpt build/checks_scratch/narrowed.def build/checks_scratch/narrowed.expect && mv build/checks_scratch/narrowed.def build/taree_sdm/6_final.def"
+command = "make CHECK_DENSITY_STAGE=6_final check-current-density"
+says = "FAIL current density"
+needs = ["build/taree_sdm/6_final.def", "build/taree_sdm/power_sources.txt", "build/sdm_tile/sdm_tile.lef"]

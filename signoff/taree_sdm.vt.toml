@@ -92,3 +92,12 @@ build = "make FLAT_TOP_SPEF=build/taree_sdm/7_vt.spef late-clock-spef && mv buil
 command = "make -o build/taree_sdm/7_vt.v -o build/sdm_tile/7_vt.v FLAT_SCRATCH=build/flat_timing_vt FLAT_TOP_NETLIST=build/taree_sdm/7_vt.v FLAT_TILE_NETLIST=build/sdm_tile/7_vt.v FLAT_TOP_SPEF=build/taree_sdm/7_vt.spef FLAT_TILE_SPEF=build/sdm_tile/7_vt.spef check-port-skew"
 says = "FAIL port skew func_SS clk"
 needs = ["build/taree_sdm/7_vt.v", "build/taree_sdm/7_vt.spef", "build/sdm_tile/7_vt.v", "build/sdm_tile/7_vt.spef"]
+
+# current density: the busiest M9 strap of the worst pad narrowed to a
+# quarter of its width in the 7_vt DEF
+[[fault]]
+name = "current_density_strap_narrowed"
+build = "make CHECK_DENSITY_STAGE=7_vt check-current-density > /dev/null; python3 checks/fault_strap.py build/taree_sdm/7_vt.def build/checks_scratch/current_density_7_vt.rpt build/checks_scratch/narrowed.def build/checks_scratch/narrowed.expect && mv build/checks_scratch/narrowed.def build/taree_sdm/7_vt.def"
+command = "make CHECK_DENSITY_STAGE=7_vt check-current-density"
+says = "FAIL current density"
+needs = ["build/taree_sdm/7_vt.def", "build/taree_sdm/power_sources.txt", "build/sdm_tile/sdm_tile.lef"]
