@@ -27,7 +27,7 @@ set feeder_strip 16.0
 # bumps
 # The chip's area array on M9: a checkerboard of VDD and VSS pads, sized in the
 # implementation plan's power section.
-set bump_pitch 40.0
+set bump_pitch 35.0
 set bump_pad 16.0
 
 # spine regions, found by instance name
