@@ -18,7 +18,9 @@ cycles later, and drives ``stall`` and ``rst_n``. Every run checks each alpha
 against the model, the start flag, zero outputs when not valid, the latency of
 26 cycles (27 for long bins) from the header's capture, the gapless schedule
 and the cycle in which ``rec_ready`` rises. It also checks that ``rec_ready``
-is low three cycles after each header, once the header holds the staging.
+is low three cycles after each header, once the header holds the staging. In
+every cycle in which ``rec_ready`` is low it offers random records, about half
+of them marked valid, which the tile must ignore.
 
 .. table::
 
@@ -33,7 +35,9 @@ is low three cycles after each header, once the header holds the staging.
                          crossings at x = 0, s8.4 corners, far lines at a coarse scale,
                          a long line at the projection clamp
    ``raw``               field values the host never sends: wrapped products,
-                         saturated distances, every reciprocal exponent
+                         saturated distances, every reciprocal exponent, dots
+                         over 2^24 below the clamp, an unshifted projection,
+                         far ends 241 to 256 pixels away
    ``stall``, two seeds  random stalls in about a third of the cycles
    ``stall_long``        long stalls on the request, the header and the last pixel
    ``reset``             16-cycle resets mid-bin, mid-burst and with stall high
@@ -87,11 +91,11 @@ Coverage and mutants
 --------------------
 
 The sign-off command measures coverage and draws mutants over the RTL. The
-tile reaches 100% of lines and 99.1% of branches, and its benches catch 29 of 30
-mutants over all modules and 20 of 20 in control logic. The branch not reached
-is the distance saturation in the segment unit, which only raw fields that put
-a segment over 256 pixels from every pixel reach. The mutant that survives
-removes the reset of the sequencer's issue counter. The counter is reloaded at
+tile reaches 100% of lines and of branches, and its benches catch 29 of 30
+mutants over all modules and 20 of 20 in control logic. Only raw fields that
+put a segment over 256 pixels from every pixel reach the distance saturation
+in the segment unit, as the fillers of the far-end bins in ``raw`` do. The
+mutant that survives removes the reset of the sequencer's issue counter. The counter is reloaded at
 every bin start before anything reads it, so no input sequence shows the
 mutant at the ports, and a proof on the sequencer agrees.
 
@@ -190,6 +194,87 @@ as well, the same run gives the same figures. The seed-11 draw then catches 29
 of 30 and 17 of 20, and its survivors are four of the five in the table above
 (the proof now finds unit 3's bank-1 load equivalent). The seed-12 draw
 catches 30 of 30 and 19 of 20.
+
+Three more draws of the recovered tile's mutants, with ``--seed 21``, ``22``
+and ``23`` (``signoff/sdm_tile.vt.toml --only mutants``), passed their bars and
+left seven survivors between them. Four are now caught.
+
+Three of them sit in the arithmetic and show only under raw fields. In unit
+3's projection product, a full adder in column 25 loses the first term of its
+carry, which takes 2^26 off ``dot*recip_m`` when bit 24 of ``dot`` and bit 1
+of ``recip_m`` are set and bit 23 of ``dot`` and bit 2 of ``recip_m`` are not
+both set. A host dot that large always lies beyond the clamp, so we send
+dot0 just over 2^24 with ``recip_m`` 3 and ``recip_e`` 12, which puts t near
+0.47. The mutant drops t to 0 and changes every alpha of the bin.
+
+A half adder at the last level of the same product loses its carry into column
+3 when bits 1 and 2 of ``dot`` and bits 0 and 1 of ``recip_m`` are set, which
+takes 8 off the product. Only a short exponent lets that reach t, and with the
+host's geometry it moves the point by less than half a step along the line,
+where the distance hardly changes. We send ``recip_e`` 0 and ``recip_m`` 3 on
+a 128-pixel diagonal instead. t is then in range only on the anti-diagonal
+px + py = 15, whose pixels lie 7 pixels along the line from their point, and
+the mutant moves each of its 16 alphas by one or two steps.
+
+In unit 1's distance square, a carry into column 22 loses a term, which takes
+2^22 off d2. That happens only for some values of ey between 218 and 256
+pixels, among them 0xf0f0 to 0xfff0 in steps of 0x100 (in 1/256 pixel). No
+host segment is that far from every pixel of a bin, so we hold t at the clamp
+and put the far end 241 pixels above row 0, which gives exactly those values,
+with a scale of 60 that keeps the alphas off the end stops. About 40 alphas
+of the bin then move by one step. The usual far point would win the minimum
+here, so the slots ahead hold the same line 16 pixels further up, whose d2
+saturates. ``raw`` sends each of the three in every slot, 24 bins in all.
+
+The fourth takes ``rec_ready`` out of ``rec_valid & rec_ready`` in the
+sequencer, so the tile takes a record offered while ``rec_ready`` is low. The
+input register then still holds the last header, and the tile stages it a
+second time. The top never offers a record then, but the specification lets
+the tile take records only while ``rec_ready`` is high, and the bench now holds
+it to that in every run.
+
+The other three cannot reach the tile's ports:
+
+.. table::
+
+   ============================================ ================================================
+   mutant (tile, seeds 21 to 23)                why no port shows it
+   ============================================ ================================================
+   unit 3's pixel counter, bit 2 inverted where with no issue, load or reset the unit's clock
+   it should hold (seed 21)                     runs only while the pipeline drains, and the
+                                                slots it computes then are marked empty. Every
+                                                issue follows a load, which clears the counter
+   unit 2's bank-1 staging gate clocked on the  the register that holds segment 6 then loads
+   inverted clock (seed 22)                     half a cycle early, at the falling edge, the
+                                                record and enable that it would take at the
+                                                next rising edge. Only a bin start reads it,
+                                                and segment 6 is written at least 8 cycles
+                                                before its own bin starts and over 240 after
+                                                the one before
+   unit 1's long-bin flag reloaded at every     as for unit 0's flag in seed 11, the staged
+   unit clock (seed 23)                         count changes only at the edge before its bin
+                                                starts
+   ============================================ ================================================
+
+Each of the three passes 120 runs with the mutant on: ``basic``,
+``transitions``, ``workload``, ``edges``, ``raw``, ``stall``, ``stall_long``,
+``reset``, ``reset_random`` and ``idle``, each with seeds 1 to 12.
+
+.. table::
+
+   ============== ======================== ======================== ==============
+   draw           caught before            caught now               survivors now
+                  (all, control)           (all, control)
+   ============== ======================== ======================== ==============
+   seed 21        28 of 30, 19 of 20       29 of 30, 20 of 20       17
+   seed 22        29 of 30, 20 of 20       29 of 30, 20 of 20       9
+   seed 23        28 of 30, 19 of 20       30 of 30, 19 of 20       94
+   default        29 of 30, 20 of 20       29 of 30, 20 of 20       25
+   ============== ======================== ======================== ==============
+
+Survivor 25 of the default draw is the issue counter's reset, argued above.
+``make function-tile`` with the new bins and the check passed, with 100% of
+lines and of branches (99.1% before), and its twelve runs took 1.7 s together.
 
 The top's mutants were drawn a second time with ``--seed 11`` (``--only
 drc,mutants``). The draw passed its bars and left six survivors, of which

@@ -338,6 +338,10 @@ module sdm_tile_tb;
     end
     if (reset_left > 0) return;
 
+    // The tile takes nothing while rec_ready is low, so those cycles carry
+    // random records, some of them marked valid.
+    if (rec_ready === 1'b0) rec_valid = rec_data[127];
+
     if (!burst_active && request_pending && next_bin < end_bin && now >= available_time) begin
       burst_active = 1'b1;
       burst_bin = next_bin;

@@ -70,6 +70,12 @@ def coarse_segment(ax, ay, dx, dy, exponent):
     return m.encode_segment_fields(ax, ay, dx, dy, mantissa, exponent, fields["dot0"], fields["cross0"])
 
 
+def raw_projection(ax, ay, dx, dy, mantissa, exponent, dot0):
+    """Host geometry and crossing with a projection of our own."""
+    cross0 = m.decode_segment(m.encode_segment(ax, ay, dx, dy))["cross0"]
+    return m.encode_segment_fields(ax, ay, dx, dy, mantissa, exponent, dot0, cross0)
+
+
 class CaseFile:
     def __init__(self, name):
         self.name = name
@@ -100,9 +106,10 @@ class CaseFile:
             backdrop = backdrop_of(segments)
         self.add(len(segments), layer, backdrop, segments, width)
 
-    def add_every_slot(self, segment, layer, backdrop, width=None, scale=None, raw=False):
+    def add_every_slot(self, segment, layer, backdrop, width=None, scale=None, raw=False, far=None):
         """One bin per slot 0 to 7, the segment in that slot behind far points."""
-        far = m.encode_segment(*FAR_POINT) if raw else FAR_POINT
+        if far is None:
+            far = m.encode_segment(*FAR_POINT) if raw else FAR_POINT
         for slot in range(m.MAX_SEGMENTS):
             self.add(slot + 1, layer, backdrop, [far] * slot + [segment], width, raw=raw, scale=scale)
 
@@ -292,6 +299,29 @@ def raw(rng):
     # dot*recip_m in t, where the host's rounding shifts them away.
     for segment in (coarse_segment(227, 50, -81, 0, 0), coarse_segment(157, -21, -114, 117, 2)):
         cases.add_every_slot(segment, 12, [0] * 16, width=64, raw=True)
+
+    # dot0 just over 2^24 with recip_m 3 and recip_e 12 gives t near 0.47, so
+    # t takes columns 12 to 26 of dot*recip_m while dot has bit 24 set. The
+    # host never sends a dot this large below the clamp.
+    far_dot = (-832, 81, 2047, 100)
+    cases.add_every_slot(raw_projection(*far_dot, 3, 12, (1 << 24) + (1 << 22)), 13,
+                         backdrop_of([far_dot]), width=1024, raw=True)
+
+    # Unshifted, t is 3*dot with every low column of the product. On this
+    # 128-pixel diagonal that is in range only on the anti-diagonal px + py = 15,
+    # whose pixels lie 7 pixels along the line from the point, so an error in t
+    # moves every distance there. dot0 ends in binary 110.
+    diagonal = (-200, -200, 2047, 2047)
+    cases.add_every_slot(raw_projection(*diagonal, 3, 0, -489946), 14, backdrop_of([diagonal]),
+                         scale=2048, raw=True)
+
+    # t held at the clamp measures every pixel to the far end, 241 to 256 pixels
+    # above the bin, which no host segment reaches. ey is then 0xf0f0 to 0xfff0
+    # and d2 lies near 2^32, where scale 60 keeps alpha off the end stops.
+    # The slots ahead hold the same line 16 pixels further up, which saturates.
+    far_end = raw_projection(128, -1800, 0, -2047, 65535, 0, 1 << 24)
+    beyond = raw_projection(128, -2048, 0, -2048, 65535, 0, 1 << 24)
+    cases.add_every_slot(far_end, 15, [0, 1] * 8, scale=60, raw=True, far=beyond)
     return cases
 
 
