@@ -98,7 +98,7 @@ check-vt-final:
 check-flat-timing-vt: build/$(TOP)/7_vt.v build/$(TILE)/7_vt.v
 	$(MAKE) --no-print-directory FLAT_SCRATCH=build/flat_timing_vt \
 	    FLAT_TOP_NETLIST=build/$(TOP)/7_vt.v FLAT_TILE_NETLIST=build/$(TILE)/7_vt.v \
-	    FLAT_TOP_SPEF=build/$(TOP)/7_vt.spef FLAT_TILE_SPEF=build/$(TILE)/7_vt.spef \
+	    FLAT_TOP_SPEF=build/$(TOP)/6_final_rcx.spef FLAT_TILE_SPEF=build/$(TILE)/6_final_rcx.spef \
 	    check-flat-timing check-port-skew
 
 signoff:

@@ -695,6 +695,11 @@ def check(args):
         lines.append(f"{net:<5}{format_point(cx, cy):<22}{bump:>9.2f}{out:>11.2f}{100 * top[1] / bump:>10.1f}%"
                      f"{top[0]:>8.3f}")
 
+    largest = max(pad_lines, key=lambda item: item[1])
+    mean = sum(item[1] for item in pad_lines) / len(pad_lines)
+    lines.append(f"bump current: {mean:.2f} mA on average, at most {largest[1]:.2f} mA at "
+                 f"{largest[0][0]} {format_point(largest[0][1], largest[0][2])}")
+
     # the busiest M9 strap of the worst pad, which the fault run narrows
     (net, cx, cy), bump, pad_exits = ranked_pads[0]
     by_strap = {}

@@ -158,10 +158,63 @@ proc unannotated_loaded_drivers {} {
     return $missing
 }
 
+# Port budgets count from the register nearest the mean clock arrival of the
+# top's own registers, as in the top's sign-off, where the tiles are macros.
+# Over the flat netlist the tiles' registers would move that mean by about
+# 20 ps, so the SDCs are read from copies that name this reference instead.
+proc top_reference {clock} {
+    foreach other [all_clocks] { set_propagated_clock $other }
+    set scene_names [lmap scene [sta::scenes] { $scene name }]
+    set latencies {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match u_tile_* $name]} continue
+        set cell [get_property $pin instance]
+        if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock == 1"]]} continue
+        foreach scene $scene_names {
+            with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+            if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+                dict set latencies $name $scene [expr {($early + $late) / 2.0}]
+            }
+        }
+    }
+    if {![dict size $latencies]} {
+        error "no top register of $clock has a rising arrival"
+    }
+    set sums {}
+    dict for {name scenes} $latencies {
+        dict for {scene time} $scenes {
+            dict lappend sums $scene $time
+        }
+    }
+    set means [dict map {scene values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    set best {}
+    foreach name [lsort [dict keys $latencies]] {
+        set off 0.0
+        dict for {scene time} [dict get $latencies $name] {
+            set off [expr {max($off, abs($time - [dict get $means $scene]))}]
+        }
+        if {$best eq "" || $off < [lindex $best 0]} { set best [list $off $name] }
+    }
+    puts [format "port budgets of %s from %s, %.1f ps from the top registers' mean" $clock [lindex $best 1] [lindex $best 0]]
+    return [list -clock $clock -reference_pin [get_pins [lindex $best 1]]]
+}
+
 # constraints of both modes, with budgets from the built tree
 set ::clock_tree_built 1
 foreach mode $modes {
-    read_sdc -mode $mode constraints/taree_sdm.$mode.sdc
+    set source [open constraints/taree_sdm.$mode.sdc]
+    set text [read $source]
+    close $source
+    set count [regsub -all {\[at_mean_arrival } $text {[top_reference } text]
+    if {$count == 0} {
+        error "constraints/taree_sdm.$mode.sdc: no at_mean_arrival to replace"
+    }
+    set copy $report_dir/taree_sdm.$mode.sdc
+    set sink [open $copy w]
+    puts -nonewline $sink $text
+    close $sink
+    read_sdc -mode $mode $copy
 }
 foreach mode $modes {
     set_mode $mode

@@ -6,8 +6,8 @@ include tools/timing.mk
 FLAT_SCRATCH ?= build/flat_timing
 FLAT_TOP_NETLIST ?= build/taree_sdm/6_final.v
 FLAT_TILE_NETLIST ?= build/sdm_tile/6_final.v
-FLAT_TOP_SPEF ?= build/taree_sdm/6_final.spef
-FLAT_TILE_SPEF ?= build/sdm_tile/6_final.spef
+FLAT_TOP_SPEF ?= build/taree_sdm/6_final_rcx.spef
+FLAT_TILE_SPEF ?= build/sdm_tile/6_final_rcx.spef
 # A corner can have its own extraction, such as the sign-off run's
 # build/signoff/sdm_tile/parasitics/FF.spef.
 FLAT_TOP_SPEF_SS ?= $(FLAT_TOP_SPEF)

@@ -384,10 +384,21 @@ layers, so the wires stay as routed and only the GDS is new. Cells are taken
 in order of the setup slack through them, in groups that are halved down to
 single cells where timing would fail, and passes repeat until one swaps
 nothing. A swap is kept only while setup and hold in both modes at SS and FF
-keep the level's margins of 10 ps (or the closed slack, where that was less),
-and no slew or capacitance limit is newly broken. Timing uses the final
-stage's extraction, and cells that drive a clock net are left alone because
-the tree was balanced with them.
+keep the level's margins (11 ps of setup and 10 ps of hold, or the closed
+slack where that was less), and no slew or capacitance limit is newly broken.
+Cells that drive a clock net are left alone because the tree was balanced
+with them.
+
+The ECO times its swaps on sign-off's own extraction of the closed DEF
+(OpenRCX with the platform's rules and via resistances), because the router's
+extraction differs from it by up to 20 ps on a path, in either direction. The
+SDCs are read again once these parasitics are in. The port delays count from
+the register nearest the mean clock arrival, and that register is picked as
+the SDC is read. On the R14 top it was picked before extraction, 20 ps ahead
+of sign-off's choice, so the ECO saw the top's input paths 20 ps better than
+sign-off did and its 25 ps floor left 1.8 ps. The extra 1 ps of setup covers
+what still differs, since the ECO takes one such register for both corners
+where sign-off takes the nearest at each (0.6 ps on the tile).
 
 The top's ECO times its tiles on views written from the recovered tile, since
 the tile's swaps move its port arcs. The recovered levels are ``7_vt``, each

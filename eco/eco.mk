@@ -14,8 +14,17 @@ vt-views-tile: $(VT_TILE_VIEWS)
 vt-top: build/$(TOP)/7_vt.gds
 vt-leakage: build/vt_recovery/leakage.rpt
 
+# sign-off's extraction of the closed layout, which the swaps are timed on
+EXTRACTION = openroad -no_init -no_splash -threads 1 -exit
+build/%/6_final_rcx.inputs: build/%/6_final.def flow/common/extract.tcl flow/%/setup.tcl FORCE
+	$(call stamp,$(PICTURE_VERSION))
+build/$(TOP)/6_final_rcx.inputs: $(TILE_VIEWS)
+build/%/6_final_rcx.spef: build/%/6_final_rcx.inputs
+	BLOCK=$* EXTRACT_STAGE=6_final $(MEASURE) build/$*/6_final_rcx.time $(EXTRACTION) flow/common/extract.tcl \
+	    > build/$*/6_final_rcx.log 2>&1 || { tail -20 build/$*/6_final_rcx.log; exit 1; }
+
 # swaps on the closed database
-build/%/7_vt.inputs: build/%/6_final.odb build/%/6_final.spef $(COMMON_LAYOUT) flow/common/vt_recovery.tcl \
+build/%/7_vt.inputs: build/%/6_final.odb build/%/6_final_rcx.spef $(COMMON_LAYOUT) flow/common/vt_recovery.tcl \
     flow/common/vt_views.tcl flow/common/routed_reports.tcl flow/common/checks.tcl $(MODES) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 build/$(TOP)/7_vt.inputs: $(TILE_VIEWS) $(VT_TILE_VIEWS)
@@ -52,14 +61,15 @@ build/$(TOP)/7_vt.gds: build/$(TOP)/7_vt.gds.inputs
 # recovered database is linked into the view folder.
 $(VT_VIEW_DIR)/7_vt.odb: build/$(TILE)/7_vt.odb
 	mkdir -p $(@D) && ln -sf ../7_vt.odb $@
-$(VT_VIEW_DIR)/views_%.inputs: build/$(TILE)/7_vt.odb flow/common/setup.tcl flow/$(TILE)/setup.tcl \
-    $(wildcard $(LAYOUT_HOOKS)/*.tcl) flow/common/views.tcl constraints/$(TILE).func.sdc FORCE
+$(VT_VIEW_DIR)/views_%.inputs: build/$(TILE)/7_vt.odb build/$(TILE)/6_final_rcx.spef flow/common/setup.tcl \
+    flow/$(TILE)/setup.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl) flow/common/views.tcl constraints/$(TILE).func.sdc FORCE
 	$(call stamp,$(LAYOUT_VERSION) 7_vt)
 
+VT_VIEW_SPEF := VIEW_SPEF=build/$(TILE)/6_final_rcx.spef
 $(VT_VIEW_DIR)/$(TILE)_SS.lib $(VT_VIEW_DIR)/$(TILE).lef &: $(VT_VIEW_DIR)/views_SS.inputs $(VT_VIEW_DIR)/7_vt.odb
-	CORNER=SS VIEW_STAGE=7_vt BUILD_DIR=$(VT_VIEW_DIR) $(call layout,$(TILE),views,vt/views_SS)
+	CORNER=SS VIEW_STAGE=7_vt BUILD_DIR=$(VT_VIEW_DIR) $(VT_VIEW_SPEF) $(call layout,$(TILE),views,vt/views_SS)
 $(VT_VIEW_DIR)/$(TILE)_%.lib: $(VT_VIEW_DIR)/views_%.inputs $(VT_VIEW_DIR)/7_vt.odb
-	CORNER=$* VIEW_STAGE=7_vt BUILD_DIR=$(VT_VIEW_DIR) $(call layout,$(TILE),views,vt/views_$*)
+	CORNER=$* VIEW_STAGE=7_vt BUILD_DIR=$(VT_VIEW_DIR) $(VT_VIEW_SPEF) $(call layout,$(TILE),views,vt/views_$*)
 
 # leakage at TT before and after, one session a level and stage
 LEAKAGE_LAYOUT = flow/common/setup.tcl flow/%/setup.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl) \

@@ -21,24 +21,24 @@ lib = { slow = "build/sdm_tile/sdm_tile_SS.lib", typical = "build/sdm_tile/sdm_t
 # one that check-flat-timing-fault plants.
 [[fault]]
 name = "flat_timing_late_clock"
-build = "make late-clock-spef && mv build/flat_timing/fault/late_clock.spef build/taree_sdm/6_final.spef"
-command = "make check-flat-timing"
+build = "make -o build/taree_sdm/6_final_rcx.spef -o build/sdm_tile/6_final_rcx.spef late-clock-spef && mv build/flat_timing/fault/late_clock.spef build/taree_sdm/6_final_rcx.spef"
+command = "make -o build/taree_sdm/6_final_rcx.spef -o build/sdm_tile/6_final_rcx.spef check-flat-timing"
 says = "FAIL hold func_FF"
-needs = ["build/taree_sdm/6_final.v", "build/taree_sdm/6_final.spef", "build/sdm_tile/6_final.v", "build/sdm_tile/6_final.spef"]
+needs = ["build/taree_sdm/6_final.v", "build/taree_sdm/6_final_rcx.spef", "build/sdm_tile/6_final.v", "build/sdm_tile/6_final_rcx.spef"]
 
 [[fault]]
 name = "port_skew_late_clock"
-build = "make late-clock-spef && mv build/flat_timing/fault/late_clock.spef build/taree_sdm/6_final.spef"
-command = "make check-port-skew"
+build = "make -o build/taree_sdm/6_final_rcx.spef -o build/sdm_tile/6_final_rcx.spef late-clock-spef && mv build/flat_timing/fault/late_clock.spef build/taree_sdm/6_final_rcx.spef"
+command = "make -o build/taree_sdm/6_final_rcx.spef -o build/sdm_tile/6_final_rcx.spef check-port-skew"
 says = "FAIL port skew func_SS clk"
-needs = ["build/taree_sdm/6_final.v", "build/taree_sdm/6_final.spef", "build/sdm_tile/6_final.v", "build/sdm_tile/6_final.spef"]
+needs = ["build/taree_sdm/6_final.v", "build/taree_sdm/6_final_rcx.spef", "build/sdm_tile/6_final.v", "build/sdm_tile/6_final_rcx.spef"]
 
 [[fault]]
 name = "flat_budget_alpha"
 build = "sed -i 's/-max 550 $alpha_out/-max 350 $alpha_out/' constraints/sdm_tile.func.sdc && grep -q -- '-max 350 $alpha_out' constraints/sdm_tile.func.sdc"
-command = "make check-flat-timing"
+command = "make -o build/taree_sdm/6_final_rcx.spef -o build/sdm_tile/6_final_rcx.spef check-flat-timing"
 says = "FAIL tile port budget output alpha_out"
-needs = ["build/taree_sdm/6_final.v", "build/taree_sdm/6_final.spef", "build/sdm_tile/6_final.v", "build/sdm_tile/6_final.spef"]
+needs = ["build/taree_sdm/6_final.v", "build/taree_sdm/6_final_rcx.spef", "build/sdm_tile/6_final.v", "build/sdm_tile/6_final_rcx.spef"]
 
 # current density: the busiest M9 strap of the worst pad narrowed to a
 # quarter of its width in the 6_final DEF

@@ -81,17 +81,17 @@ release = true
 # runs them
 [[fault]]
 name = "flat_timing_vt_late_clock"
-build = "make FLAT_TOP_SPEF=build/taree_sdm/7_vt.spef late-clock-spef && mv build/flat_timing/fault/late_clock.spef build/taree_sdm/7_vt.spef"
-command = "make -o build/taree_sdm/7_vt.v -o build/sdm_tile/7_vt.v FLAT_SCRATCH=build/flat_timing_vt FLAT_TOP_NETLIST=build/taree_sdm/7_vt.v FLAT_TILE_NETLIST=build/sdm_tile/7_vt.v FLAT_TOP_SPEF=build/taree_sdm/7_vt.spef FLAT_TILE_SPEF=build/sdm_tile/7_vt.spef check-flat-timing"
+build = "make -o build/taree_sdm/6_final_rcx.spef -o build/sdm_tile/6_final_rcx.spef FLAT_TOP_SPEF=build/taree_sdm/6_final_rcx.spef late-clock-spef && mv build/flat_timing/fault/late_clock.spef build/taree_sdm/6_final_rcx.spef"
+command = "make -o build/taree_sdm/6_final_rcx.spef -o build/sdm_tile/6_final_rcx.spef -o build/taree_sdm/7_vt.v -o build/sdm_tile/7_vt.v FLAT_SCRATCH=build/flat_timing_vt FLAT_TOP_NETLIST=build/taree_sdm/7_vt.v FLAT_TILE_NETLIST=build/sdm_tile/7_vt.v FLAT_TOP_SPEF=build/taree_sdm/6_final_rcx.spef FLAT_TILE_SPEF=build/sdm_tile/6_final_rcx.spef check-flat-timing"
 says = "FAIL hold func_FF"
-needs = ["build/taree_sdm/7_vt.v", "build/taree_sdm/7_vt.spef", "build/sdm_tile/7_vt.v", "build/sdm_tile/7_vt.spef"]
+needs = ["build/taree_sdm/7_vt.v", "build/taree_sdm/6_final_rcx.spef", "build/sdm_tile/7_vt.v", "build/sdm_tile/6_final_rcx.spef"]
 
 [[fault]]
 name = "port_skew_vt_late_clock"
-build = "make FLAT_TOP_SPEF=build/taree_sdm/7_vt.spef late-clock-spef && mv build/flat_timing/fault/late_clock.spef build/taree_sdm/7_vt.spef"
-command = "make -o build/taree_sdm/7_vt.v -o build/sdm_tile/7_vt.v FLAT_SCRATCH=build/flat_timing_vt FLAT_TOP_NETLIST=build/taree_sdm/7_vt.v FLAT_TILE_NETLIST=build/sdm_tile/7_vt.v FLAT_TOP_SPEF=build/taree_sdm/7_vt.spef FLAT_TILE_SPEF=build/sdm_tile/7_vt.spef check-port-skew"
+build = "make -o build/taree_sdm/6_final_rcx.spef -o build/sdm_tile/6_final_rcx.spef FLAT_TOP_SPEF=build/taree_sdm/6_final_rcx.spef late-clock-spef && mv build/flat_timing/fault/late_clock.spef build/taree_sdm/6_final_rcx.spef"
+command = "make -o build/taree_sdm/6_final_rcx.spef -o build/sdm_tile/6_final_rcx.spef -o build/taree_sdm/7_vt.v -o build/sdm_tile/7_vt.v FLAT_SCRATCH=build/flat_timing_vt FLAT_TOP_NETLIST=build/taree_sdm/7_vt.v FLAT_TILE_NETLIST=build/sdm_tile/7_vt.v FLAT_TOP_SPEF=build/taree_sdm/6_final_rcx.spef FLAT_TILE_SPEF=build/sdm_tile/6_final_rcx.spef check-port-skew"
 says = "FAIL port skew func_SS clk"
-needs = ["build/taree_sdm/7_vt.v", "build/taree_sdm/7_vt.spef", "build/sdm_tile/7_vt.v", "build/sdm_tile/7_vt.spef"]
+needs = ["build/taree_sdm/7_vt.v", "build/taree_sdm/6_final_rcx.spef", "build/sdm_tile/7_vt.v", "build/sdm_tile/6_final_rcx.spef"]
 
 # current density: the busiest M9 strap of the worst pad narrowed to a
 # quarter of its width in the 7_vt DEF

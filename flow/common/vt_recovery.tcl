@@ -15,14 +15,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # A like-footprint swap keeps every wire, so the closed layout's extraction
-# holds throughout.
-read_spef $build_dir/6_final.spef
+# holds throughout. It is sign-off's extraction of the closed DEF, because
+# the router's own differs from it by up to 20 ps on a path.
+read_spef $build_dir/6_final_rcx.spef
 
-# timing floors
-# Each scene keeps its margin, or its closed slack where that was less. Above
-# hardened tiles, swaps keep 25 ps of setup: flat timing across the tiles read
-# a recovered top path 12 ps worse than the top's own timing on the tiles'
-# views did.
+# Port delays count from the register nearest the mean clock arrival, which
+# the SDC picks as it is read. The SDCs are read again on the extracted clock
+# wires: picked before them, the top's register was 20 ps early, and its
+# input paths read 20 ps better here than at sign-off.
+follow_tree
+
+# data pins of hardened tiles
 set tile_inputs {}
 set tile_outputs {}
 foreach inst [$block getInsts] {
@@ -37,7 +40,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set recovery_setup_margin [expr {[llength $tile_inputs] ? 25 : $setup_margin}]
+
+# timing floors
+# Each scene keeps its margin, or its closed slack where that was less. Setup
+# keeps 1 ps more, because this timer still differs from sign-off's by up to
+# 0.6 ps: it takes one register for the port delays at both corners, where
+# sign-off takes the nearest at each.
+set recovery_setup_margin [expr {$setup_margin + 1}]
 set floors {}
 foreach scene $scenes {
     dict set floors $scene max [expr {min($recovery_setup_margin, [worst_slack -max -scene $scene])}]
