@@ -73,10 +73,13 @@ ci:
 RECORD ?=
 RELEASE ?=
 SIGNOFF_CORES ?= 12
-SIGNOFF_STEPS := signoff-tile signoff-top signoff-vt-tile signoff-vt-top vt-leakage \
+# The configurations' faults read what the own steps build (scratch folders,
+# hand-off views, leakage tables), so the sign-off runs come last.
+SIGNOFF_STEPS := vt-leakage \
     check-floorplan-tile check-floorplan-top check-vt-final check-vt-recovered \
     check-cells check-scan check-four-state check-flat-timing check-port-skew \
-    check-flat-timing-vt check-current-density equiv-tile-final equiv-top-final views check-views
+    check-flat-timing-vt check-current-density equiv-tile-final equiv-top-final views check-views \
+    signoff-tile signoff-top signoff-vt-tile signoff-vt-top
 
 .PHONY: signoff signoff-tile signoff-top equiv-tile-final equiv-top-final check-flat-timing-vt \
     check-vt-final

@@ -80,7 +80,7 @@ reason = "bits 126:121 of every record are zero and ignored, and the marker is c
 # floorplan of the placed tile
 [[fault]]
 name = "floorplan_pin_east"
-build = "python3 checks/fault_pin.py build/sdm_tile/4_place.def rec_valid build/checks_scratch/planted.def && mv build/checks_scratch/planted.def build/sdm_tile/4_place.def"
+build = "mkdir -p build/checks_scratch && python3 checks/fault_pin.py build/sdm_tile/4_place.def rec_valid build/checks_scratch/planted.def && mv build/checks_scratch/planted.def build/sdm_tile/4_place.def"
 command = "make check-floorplan-tile"
 says = "FAIL pins_west"
 needs = ["build/sdm_tile/4_place.def"]
@@ -95,14 +95,14 @@ needs = ["build/sdm_tile/4_place.def"]
 # scan shift of the routed tile
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 checks/scan_chain_files.py build/sdm_tile/scan_chains.json --netlist build/sdm_tile/6_final.v --fault cut --out build/scan/planted && mv build/scan/planted/netlist.v build/sdm_tile/6_final.v"
+build = "mkdir -p build/scan && python3 checks/scan_chain_files.py build/sdm_tile/scan_chains.json --netlist build/sdm_tile/6_final.v --fault cut --out build/scan/planted && mv build/scan/planted/netlist.v build/sdm_tile/6_final.v"
 command = "make check-scan-tile"
 says = "chain 0: scan_out follows scan_in at no length"
 needs = ["build/sdm_tile/6_final.v"]
 
 [[fault]]
 name = "scan_flops_swapped"
-build = "python3 checks/scan_chain_files.py build/sdm_tile/scan_chains.json --netlist build/sdm_tile/6_final.v --fault swap --out build/scan/planted && mv build/scan/planted/netlist.v build/sdm_tile/6_final.v"
+build = "mkdir -p build/scan && python3 checks/scan_chain_files.py build/sdm_tile/scan_chains.json --netlist build/sdm_tile/6_final.v --fault swap --out build/scan/planted && mv build/scan/planted/netlist.v build/sdm_tile/6_final.v"
 command = "make check-scan-tile"
 says = "flops hold the wrong bit"
 needs = ["build/sdm_tile/6_final.v"]

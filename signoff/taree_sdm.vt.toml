@@ -62,7 +62,7 @@ release = true
 # file no longer agrees with the tile's, and the read fails before the bench.
 [[fault]]
 name = "views_scandef_swap"
-build = "python3 checks/scandef_chains.py swap build/handoff/sdm_tile.scandef 0 build/scan/planted.scandef && mv build/scan/planted.scandef build/handoff/sdm_tile.scandef"
+build = "mkdir -p build/scan && python3 checks/scandef_chains.py swap build/handoff/sdm_tile.scandef 0 build/scan/planted.scandef && mv build/scan/planted.scandef build/handoff/sdm_tile.scandef"
 command = "make -o build/handoff/sdm_tile.scandef -o build/handoff/taree_sdm.scandef -o build/handoff/taree_sdm_flat.scandef -o build/handoff/sdm_tile.v -o build/handoff/taree_sdm.v -o build/handoff/taree_sdm_flat.v check-views-scan"
 says = "differs from build/handoff/taree_sdm.scandef with the tile's chains spelled out"
 needs = ["build/handoff/sdm_tile.v", "build/handoff/taree_sdm.v", "build/handoff/taree_sdm_flat.v", "build/handoff/taree_sdm_flat.scandef"]
@@ -97,7 +97,7 @@ needs = ["build/taree_sdm/7_vt.v", "build/taree_sdm/6_final_rcx.spef", "build/sd
 # quarter of its width in the 7_vt DEF
 [[fault]]
 name = "current_density_strap_narrowed"
-build = "make CHECK_DENSITY_STAGE=7_vt check-current-density > /dev/null; python3 checks/fault_strap.py build/taree_sdm/7_vt.def build/checks_scratch/current_density_7_vt.rpt build/checks_scratch/narrowed.def build/checks_scratch/narrowed.expect && mv build/checks_scratch/narrowed.def build/taree_sdm/7_vt.def"
+build = "make CHECK_DENSITY_STAGE=7_vt check-current-density > /dev/null; mkdir -p build/checks_scratch && python3 checks/fault_strap.py build/taree_sdm/7_vt.def build/checks_scratch/current_density_7_vt.rpt build/checks_scratch/narrowed.def build/checks_scratch/narrowed.expect && mv build/checks_scratch/narrowed.def build/taree_sdm/7_vt.def"
 command = "make CHECK_DENSITY_STAGE=7_vt check-current-density"
 says = "FAIL current density"
 needs = ["build/taree_sdm/7_vt.def", "build/taree_sdm/power_sources.txt", "build/sdm_tile/sdm_tile.lef"]
