@@ -219,23 +219,31 @@ so the top's signal routing up to M7 and its pin access do not change.
 Below M7 the spine has M1 and M2 follow-pin rails under its cells, joined
 through M2 to M5 and M6 straps at 5.4 um, as in the tile. Each SRAM gets M5
 straps at 5.4 um over its M4 supply pins in a grid of its own, joined up to
-M6. The tiles' grid ends in their M6 pins, which the M7 straps cross.
+M6, and M7 straps at 5.4 um, twice the core's density, bound to the instance.
+The tiles' grid ends in their M6 pins, which the M7 straps cross.
 
 .. table::
 
    ===== ========== ======== ============= ============= =====================
    layer direction  width    VDD to VSS    pitch a net   sheet, one net
    ===== ========== ======== ============= ============= =====================
-   M9    vertical   1.6 um   4.0 um        8.0 um        2.0 ohm/sq
-   M8    horizontal 1.6 um   4.0 um        8.0 um        2.0 ohm/sq
+   M9    vertical   1.5 um   2.5 um        5.0 um        1.34 ohm/sq
+   M8    horizontal 1.5 um   2.5 um        5.0 um        1.34 ohm/sq
    M7    vertical   0.544 um 0.992 um      10.8 um       8.0 ohm/sq
+   M7    over SRAMs 0.544 um 0.992 um      5.4 um        4.0 ohm/sq
    ===== ========== ======== ============= ============= =====================
 
 Sign-off reads 0.401 ohm/sq on M7 to M9, so one net's straps on M8 or M9 give
-0.401 x 8.0 / 1.6 = 2.0 ohm/sq along them. A VSS and a VDD strap are centred on
-every bump column on M9 and on every bump row on M8. Every pad then covers two
-M9 straps of its own net, and two M8 straps of its net cross under it. M7
-straps run over everything and meet the tiles' M6 pins at every crossing.
+0.401 x 5.0 / 1.5 = 1.34 ohm/sq along them. A VSS and a VDD strap are centred
+on every bump column on M9 and on every bump row on M8. Every pad then covers
+three M9 straps of its own net, and three M8 straps of its net cross under it.
+M7 straps run over everything and meet the tiles' M6 pins at every crossing.
+
+The deck limits M8 and M9 wires to 2 um (M8.W.5 and M9.W.5; as coded the rule
+only flags wires over 4 um), and wires over 1 um wide must stand 1 um apart
+(M8.S.8, M9.S.8). A pair of 1.5 um straps with 1 um gaps fills the 5 um pitch,
+which is the widest metal at a pitch that divides the bump pitch. M7 is limited
+to 0.64 um (M7.W.2), so the SRAMs get more M7 straps rather than wider ones.
 
 What the chip must provide:
 
@@ -246,31 +254,29 @@ What the chip must provide:
    ====================== =====================================================
    pattern                checkerboard, VDD and VSS alternate along every row
                           and column, VDD at the south-west corner
-   pitch                  40 um between neighbours, so 56.6 um between bumps
-                          of one net on the diagonal and 80 um along a row
-   array                  12 columns by 8 rows centred on the die, every pad
-                          inside the core, 48 bumps a net
+   pitch                  35 um between neighbours, so 49.5 um between bumps
+                          of one net on the diagonal and 70 um along a row
+   array                  14 columns by 9 rows centred on the die, every pad
+                          inside the core, 63 bumps a net
    pad                    16 x 16 um, on the chip's pad layer above M9, with
-                          pad vias only to the two M9 straps of its own net
+                          pad vias only to the three M9 straps of its own net
                           under it. A solid pad drawn on M9 itself would also
-                          cover the other net's two straps and short the rails.
-   bump class             micro-bumps at a 40 um pitch. A standard flip-chip
+                          cover the other net's straps and short the rails.
+   bump class             micro-bumps at a 35 um pitch. A standard flip-chip
                           pitch of 130 um or more gives about three bumps a net
                           on this die, which the drop cannot take.
-   coordinates            bump (i, j) centred at x = 24.431 + 40 i and
-                          y = 22.945 + 40 j um from the block's south-west
-                          corner in R0, for i = 0 to 11 and j = 0 to 7, VDD
+   coordinates            bump (i, j) centred at x = 16.931 + 35 i and
+                          y = 22.945 + 35 j um from the block's south-west
+                          corner in R0, for i = 0 to 13 and j = 0 to 8, VDD
                           where i + j is even; within 0.5 um, so that each pad
-                          keeps its two straps
-   current a bump         6.1 mA on average, 8.5 mA over the tiles (up to
-                          9.9 mA at the array's edge and 12.6 mA beside a
-                          tile's pin midline in the analysis), up to 19.6 mA
-                          beside an SRAM pair
+                          keeps its three straps
+   current a bump         4.6 mA on average, up to 12.4 mA, in the strap
+                          model of the current-density check (R16)
    ====================== =====================================================
 
 The bump coordinates follow from the die, and the layout writes them into the
 sign-off configuration's power part. There each pad is modelled as source
-points every micron along the M9 straps of its net under it, 34 points a pad.
+points every micron along the M9 straps of its net under it, 51 points a pad.
 
 Drop at the top
 ~~~~~~~~~~~~~~~
@@ -318,7 +324,7 @@ mV.
 
 We keep at least a third of the share (5.6 mV) for the SRAM figures and the
 spread between this estimate and the analysis, so the estimate must stay under
-11.2 mV. The pitch is a multiple of the 8 um strap pitch, so that every pad
+11.2 mV. The pitch is a multiple of the strap pitch, so that every pad
 sees the same straps.
 
 The disc formula and the local terms above are an estimate, and they fit the
@@ -333,40 +339,58 @@ Either an M7 strap pair over each tile's pin midline or the tile's M6 pins
 cut into shapes between M7 crossings would bring the model to 10.0 or 5.8 mV.
 Neither is built.
 
+The estimates above were made for 1.6 um straps at 8 um and a 40 um bump
+pitch. The pitch then went to 35 um and the straps to 1.5 um at 5 um for
+current density (below), which takes the grid's sheet resistance from 2.0 to
+1.34 ohm/sq and each bump's area by a quarter. Sign-off's drop went from 1.34%
+(9.32 mV in ``u_tile_4``, R14) to 0.61% (4.27 mV at ``u_buffer_7.u_ram``) on
+VDD and from 1.30% to 0.55% on VSS.
+
 Current density
 ~~~~~~~~~~~~~~~
 
-The kit's LEF states no current limits. We hold DC current to 2 MA/cm2 and take
-each layer to be twice its minimum width thick, which allows 1.6 mA per um of
-width on M8 and M9 and 1.28 mA/um on M7.
+The kit's LEF states no current limits. We hold DC current to 2 MA/cm2. The
+sheet resistance that sign-off reads, 0.401 ohm/sq on M7 to M9, implies one
+thickness for the three layers, 64 nm for copper, which allows 1.28 mA per um
+of width on each of them.
 
-A bump's current leaves its pad along the two M9 straps of its net, both ways,
-and through V8 along the two M8 straps of its net under it. That is eight strap
-ends of 1.6 um, 12.8 um in all. An SRAM pair draws 25.7 mA on 2,809 um2 (6.4
-W/mm2). At 40 um a bump's share is a diamond 80 um high, less than the pair's
-84 um, so a pair always feeds on at least two bumps of each net, and a bump
-centred on a pair takes 75% of it, 19.6 mA with the spine cells around it. That
-is 1.53 mA/um over the eight ends. At 48 um such a bump takes 92% of the pair,
-24.0 mA or 1.87 mA/um, so the pitch is 40 um. Over the tiles a bump's 8.5 mA
-gives 0.66 mA/um.
+A bump's current leaves its pad along the M9 straps of its net, both ways, and
+through V8 along the M8 straps of its net under it. An SRAM pair draws 25.7 mA
+on 2,809 um2 (6.4 W/mm2), far more than the tiles (1.9 W/mm2), so the pads
+beside a pair carry the most. The even split over a pad's strap ends does not
+hold: in a strap-level model one end carries up to a fifth of its bump's
+current.
 
-The even split over eight ends does not hold in a strap-level model. One end
-carries 21 to 24% of its bump's current, 2.58 mA or 1.61 mA/um beside an SRAM
-pair. The sheet resistance that sign-off reads (0.401 ohm/sq on M7 to M9)
-also implies one thickness for the three layers, which gives 1.28 mA/um on
-M8 and M9 as well. Against that, the worst pad exit is at 126% of our own
-limit. Straps of 2.4 um at the same pitch would bring it to 1.08 mA/um and
-lower the drop. They are not built, because wider M8 and M9 straps have not
-been through the rule deck, and the item is open.
+``make check-current-density`` measures it. It builds a resistor model of the
+M7, M8 and M9 straps of each net from the routed DEF, with the vias between
+them, feeds it at the bump points of the sign-off configuration, and draws the
+recorded power of each tile and SRAM evenly from the V6 cuts over it and the
+rest of the top from those over the spine. It reports the worst current per
+um of width on every strap segment and at every pad exit, and fails over 1.28
+mA/um. The model stops at M6, so it reads high on M7 over the SRAMs, whose own
+M5 and M6 grid would share the current among more straps. Its fault target
+narrows the busiest strap of the worst pad in a copy of the DEF.
 
-An M7 strap over a tile carries at most half of the 0.23 mA between two M8
-crossings, 0.21 mA/um. The analysis' current map shows far more near the tiles'
-pin midpoints, where it feeds each tile, and is not read for current density
-there. Over an SRAM, whose 12.8 mA rises through one or two M7 straps of each
-net, an M7 strap carries up to about 1 mA between M8 crossings, about 1.8
-mA/um, over the limit. M7 straps at 5.4 um in each SRAM's own grid, bound to
-the instance so that nothing moves, would carry at most 0.75 mA/um. That grid
-is not built, and the item is open.
+.. table::
+
+   ============================== ========== ========== ========== ==========
+   grid                           M7         M8         M9         pad exit
+   ============================== ========== ========== ========== ==========
+   R14: 1.6 um at 8 um, 40 um     2.28       1.43       1.58       1.58
+   bumps
+   1.5 um at 5 um, M7 at 5.4 um   1.15       0.87       1.35       1.35
+   over SRAMs, 40 um bumps
+   as above, M7 at 2.7 um over    0.68       0.84       1.38       1.38
+   SRAMs
+   1.5 um at 5 um, M7 at 5.4 um   1.12       0.80       1.08       1.08
+   over SRAMs, 35 um bumps (R16)
+   ============================== ========== ========== ========== ==========
+
+Figures in mA/um, from the model on each layout. At 40 um the worst pads were
+the westmost column, over buffers 0 and 4, which feed the south half of the
+pair along M9 with no bump to their west. Denser M7 over the SRAMs eased M7
+but not the pad exit, and cost 17 ps of setup at the top, so we went to 35 um
+bumps instead. The pitch stays a multiple of the 5 um strap pitch.
 
 Vt plan
 -------

@@ -130,13 +130,18 @@ strap as a pin of its net, so the chip can see where each pad must land.
    ===== ========== ======== ============= ============= ==========================
    layer direction  width    VDD to VSS    pitch a net   place
    ===== ========== ======== ============= ============= ==========================
-   M9    vertical   1.6 um   4.0 um        8.0 um        x = 6.4 + 4k for k = 0 to
-                                                         120, VSS where k is even,
-                                                         from y = 8.16 to 321.76
-   M8    horizontal 1.6 um   4.0 um        8.0 um        y = 4.96 + 4k for k = 0 to
-                                                         79, VSS where k is even
+   M9    vertical   1.5 um   2.5 um        5.0 um        x = 5.68 + 2.5k for k = 0
+                                                         to 192, VSS where k is
+                                                         even, y = 5.97 to 322.47
+                                                         (VSS), 8.47 to 319.97
+                                                         (VDD)
+   M8    horizontal 1.5 um   2.5 um        5.0 um        y = 6.72 + 2.5k for k = 0
+                                                         to 126, VSS where k is
+                                                         even
    M7    vertical   0.544 um 0.992 um      10.8 um       over everything, meeting
                                                          the tiles' M6 pins
+   M7    vertical   0.544 um 0.992 um      5.4 um        over each SRAM, in the
+                                                         SRAM's own grid
    ===== ========== ======== ============= ============= ==========================
 
 The chip must provide the bumps below. The coordinates follow from the die
@@ -150,32 +155,33 @@ configuration's drop model.
    ================ =======================================================
    pattern          checkerboard, VDD and VSS alternating along every row
                     and column, VDD at the south-west corner
-   pitch            40 um between neighbours, 56.6 um between bumps of one
-                    net on the diagonal, 80 um along a row
-   array            12 columns by 8 rows centred on the die, 96 bumps,
-                    48 a net, every pad inside the core
-   coordinates      bump (i, j) centred at x = 24.431 + 40 i and
-                    y = 22.945 + 40 j, for i = 0 to 11 and j = 0 to 7,
+   pitch            35 um between neighbours, 49.5 um between bumps of one
+                    net on the diagonal, 70 um along a row
+   array            14 columns by 9 rows centred on the die, 126 bumps,
+                    63 a net, every pad inside the core
+   coordinates      bump (i, j) centred at x = 16.931 + 35 i and
+                    y = 22.945 + 35 j, for i = 0 to 13 and j = 0 to 8,
                     VDD where i + j is even, each within 0.5 um
    pad              16 x 16 um on the chip's pad layer above M9
-   pad vias         only to the two M9 straps of the pad's own net under it
-   current a bump   6.1 mA on average, 8.5 mA over the tiles, up to 9.9 mA
-                    at the array's edge and 12.6 mA beside a tile's pin
-                    midline, up to 19.6 mA beside an SRAM pair
+   pad vias         only to the three M9 straps of the pad's own net under it
+   current a bump   4.6 mA on average, up to 12.4 mA (a VDD bump over the
+                    spine at x = 226.931, y = 162.945), in the strap-level
+                    model of the current-density check on R16
    ================ =======================================================
 
-Every pad covers two M9 straps of its own net and two of the other net. A
-solid pad drawn on M9 itself would short the rails at all 96 bumps, which is
+Every pad covers three M9 straps of its own net and three of the other net. A
+solid pad drawn on M9 itself would short the rails at all 126 bumps, which is
 why the pad is on the pad layer with vias to its own straps only. The 0.5 um
-tolerance keeps both of a pad's own straps under it. A standard flip-chip
+tolerance keeps all three of a pad's own straps under it. A standard flip-chip
 pitch of 130 um or more would give about three bumps a net on this die, far
 too few for the drop.
 
-The total on each rail is 293.9 mA (205.7 mW at TT on the workload, R09).
-Two current-density items are open. The worst pad exit beside an SRAM pair
-carries 1.61 mA per um of strap in a strap-level model, and the M7 straps
-over the SRAMs about 1.8 mA/um, both against the plan's limit of 1.28 mA/um
-(*Taree-SDM implementation plan*, section Current density).
+The total on each rail is about 292 mA (204.4 mW at TT on the workload, R14).
+In the strap-level model of the current-density check the worst pad exit
+carries 1.08 mA per um of strap, the M7 straps 1.12 mA/um and the M8 straps
+0.80 mA/um, against the plan's limit of 1.28 mA/um (*Taree-SDM implementation
+plan*, section Current density). The chip's own pad vias and bumps are not in
+that model.
 
 IR drop
 -------
