@@ -24,7 +24,7 @@ density_check = mkdir -p $(CHECK_SCRATCH); \
         --report $(2) $(3); \
     status=$$?
 
-check-current-density:
+check-current-density: $(CHECK_DENSITY_DEF) $(CHECK_DENSITY_SOURCES)
 	@$(call density_check,$(CHECK_DENSITY_DEF),$(CHECK_DENSITY_REPORT)); exit $$status
 
 # The fault run narrows the busiest M9 strap of the worst pad to a quarter of

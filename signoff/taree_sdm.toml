@@ -44,7 +44,7 @@ needs = ["build/taree_sdm/6_final.v", "build/taree_sdm/6_final_rcx.spef", "build
 # quarter of its width in the 6_final DEF
 [[fault]]
 name = "current_density_strap_narrowed"
-build = "make CHECK_DENSITY_STAGE=6_final check-current-density > /dev/null; mkdir -p build/checks_scratch && python3 checks/fault_strap.py build/taree_sdm/6_final.def build/checks_scratch/current_density_6_final.rpt build/checks_scratch/narrowed.def build/checks_scratch/narrowed.expect && mv build/checks_scratch/narrowed.def build/taree_sdm/6_final.def"
-command = "make CHECK_DENSITY_STAGE=6_final check-current-density"
+build = "make -o build/taree_sdm/6_final.def -o build/taree_sdm/power_sources.txt CHECK_DENSITY_STAGE=6_final check-current-density > /dev/null; mkdir -p build/checks_scratch && python3 checks/fault_strap.py build/taree_sdm/6_final.def build/checks_scratch/current_density_6_final.rpt build/checks_scratch/narrowed.def build/checks_scratch/narrowed.expect && mv build/checks_scratch/narrowed.def build/taree_sdm/6_final.def"
+command = "make -o build/taree_sdm/6_final.def -o build/taree_sdm/power_sources.txt CHECK_DENSITY_STAGE=6_final check-current-density"
 says = "FAIL current density"
 needs = ["build/taree_sdm/6_final.def", "build/taree_sdm/power_sources.txt", "build/sdm_tile/sdm_tile.lef"]

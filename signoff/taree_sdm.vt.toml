@@ -97,7 +97,7 @@ needs = ["build/taree_sdm/7_vt.v", "build/taree_sdm/6_final_rcx.spef", "build/sd
 # quarter of its width in the 7_vt DEF
 [[fault]]
 name = "current_density_strap_narrowed"
-build = "make CHECK_DENSITY_STAGE=7_vt check-current-density > /dev/null; mkdir -p build/checks_scratch && python3 checks/fault_strap.py build/taree_sdm/7_vt.def build/checks_scratch/current_density_7_vt.rpt build/checks_scratch/narrowed.def build/checks_scratch/narrowed.expect && mv build/checks_scratch/narrowed.def build/taree_sdm/7_vt.def"
-command = "make CHECK_DENSITY_STAGE=7_vt check-current-density"
+build = "make -o build/taree_sdm/7_vt.def -o build/taree_sdm/power_sources.txt CHECK_DENSITY_STAGE=7_vt check-current-density > /dev/null; mkdir -p build/checks_scratch && python3 checks/fault_strap.py build/taree_sdm/7_vt.def build/checks_scratch/current_density_7_vt.rpt build/checks_scratch/narrowed.def build/checks_scratch/narrowed.expect && mv build/checks_scratch/narrowed.def build/taree_sdm/7_vt.def"
+command = "make -o build/taree_sdm/7_vt.def -o build/taree_sdm/power_sources.txt CHECK_DENSITY_STAGE=7_vt check-current-density"
 says = "FAIL current density"
 needs = ["build/taree_sdm/7_vt.def", "build/taree_sdm/power_sources.txt", "build/sdm_tile/sdm_tile.lef"]
