@@ -16,12 +16,18 @@ vt-leakage: build/vt_recovery/leakage.rpt
 
 # sign-off's extraction of the closed layout, which the swaps are timed on
 EXTRACTION = openroad -no_init -no_splash -threads 1 -exit
+# and of the recovered one, which the hand-off carries
 build/%/6_final_rcx.inputs: build/%/6_final.def flow/common/extract.tcl flow/%/setup.tcl FORCE
 	$(call stamp,$(PICTURE_VERSION))
-build/$(TOP)/6_final_rcx.inputs: $(TILE_VIEWS)
+build/%/7_vt_rcx.inputs: build/%/7_vt.def flow/common/extract.tcl flow/%/setup.tcl FORCE
+	$(call stamp,$(PICTURE_VERSION))
+build/$(TOP)/6_final_rcx.inputs build/$(TOP)/7_vt_rcx.inputs: $(TILE_VIEWS)
 build/%/6_final_rcx.spef: build/%/6_final_rcx.inputs
 	BLOCK=$* EXTRACT_STAGE=6_final $(MEASURE) build/$*/6_final_rcx.time $(EXTRACTION) flow/common/extract.tcl \
 	    > build/$*/6_final_rcx.log 2>&1 || { tail -20 build/$*/6_final_rcx.log; exit 1; }
+build/%/7_vt_rcx.spef: build/%/7_vt_rcx.inputs
+	BLOCK=$* EXTRACT_STAGE=7_vt $(MEASURE) build/$*/7_vt_rcx.time $(EXTRACTION) flow/common/extract.tcl \
+	    > build/$*/7_vt_rcx.log 2>&1 || { tail -20 build/$*/7_vt_rcx.log; exit 1; }
 
 # swaps on the closed database
 build/%/7_vt.inputs: build/%/6_final.odb build/%/6_final_rcx.spef $(COMMON_LAYOUT) flow/common/vt_recovery.tcl \

@@ -29,11 +29,8 @@ views: $(HANDOFF_DIR)/manifest.txt
 # input stamps
 # Every rule has one target. Make reran grouped targets whenever it reached
 # the second one after the first, so each session writes one view.
-build/%/handoff_spef.inputs: build/%/$(HANDOFF_STAGE).odb flow/%/setup.tcl $(HANDOFF_SETUP) \
-    flow/common/handoff_spef.tcl FORCE
-	$(handoff_stamp)
-build/%/handoff_model.inputs: build/%/$(HANDOFF_STAGE).odb flow/%/setup.tcl $(HANDOFF_SETUP) \
-    flow/common/handoff_model.tcl constraints/%.func.sdc FORCE
+build/%/handoff_model.inputs: build/%/$(HANDOFF_STAGE).odb build/%/$(HANDOFF_STAGE)_rcx.spef flow/%/setup.tcl \
+    $(HANDOFF_SETUP) flow/common/handoff_model.tcl constraints/%.func.sdc FORCE
 	$(handoff_stamp)
 build/%/handoff_sdc.inputs: build/%/$(HANDOFF_STAGE).odb flow/%/setup.tcl $(HANDOFF_SETUP) \
     flow/common/handoff_sdc.tcl $(MODES) FORCE
@@ -44,7 +41,7 @@ build/%/handoff_netlist.inputs: build/%/$(HANDOFF_STAGE).odb flow/%/setup.tcl $(
 build/$(TOP)/handoff_lef.inputs: build/$(TOP)/$(HANDOFF_STAGE).odb flow/$(TOP)/setup.tcl $(HANDOFF_SETUP) \
     flow/common/handoff_lef.tcl FORCE
 	$(handoff_stamp)
-build/$(TOP)/handoff_spef.inputs build/$(TOP)/handoff_model.inputs build/$(TOP)/handoff_sdc.inputs \
+build/$(TOP)/handoff_model.inputs build/$(TOP)/handoff_sdc.inputs \
     build/$(TOP)/handoff_netlist.inputs build/$(TOP)/handoff_lef.inputs: $(HANDOFF_TILE_LIBS)
 build/$(TOP)/handoff_gds.inputs: build/$(TOP)/$(HANDOFF_STAGE).gds build/$(TILE)/$(HANDOFF_STAGE).gds \
     flow/common/handoff_gds.py FORCE
@@ -54,10 +51,14 @@ build/$(TOP)/handoff_scandef.inputs: build/$(TILE)/scan_chains.json build/$(TOP)
 	$(call stamp,$(HANDOFF_STAGE))
 
 # parasitics at each corner, and the top's timing models
-$(HANDOFF_DIR)/$(TILE)_%.spef: build/$(TILE)/handoff_spef.inputs
-	CORNER=$* $(handoff_env) $(call layout,$(TILE),handoff_spef,handoff_spef_$*)
-$(HANDOFF_DIR)/$(TOP)_%.spef: build/$(TOP)/handoff_spef.inputs
-	CORNER=$* $(handoff_env) $(call layout,$(TOP),handoff_spef,handoff_spef_$*)
+# The parasitics are those that sign-off extracts, the same at every corner,
+# since ASAP7's rules hold one model. The level above still gets a file a corner.
+$(HANDOFF_DIR)/$(TILE)_%.spef: build/$(TILE)/$(HANDOFF_STAGE)_rcx.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/$(TOP)_%.spef: build/$(TOP)/$(HANDOFF_STAGE)_rcx.spef
+	@mkdir -p $(@D)
+	cp $< $@
 $(HANDOFF_DIR)/$(TOP)_%.lib: build/$(TOP)/handoff_model.inputs
 	CORNER=$* $(handoff_env) $(call layout,$(TOP),handoff_model,handoff_model_$*)
 

@@ -6,9 +6,8 @@
 set ::env(SDC_NO_DRIVERS) 1
 source flow/common/handoff_setup.tcl
 
-source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+# sign-off's extraction, as in the hand-off's SPEF
+read_spef $build_dir/${view_stage}_rcx.spef
 
 set ::clock_tree_built 1
 read_constraints $func_sdc
