@@ -66,14 +66,19 @@ latency of every bin that reaches an idle tile against ``PORT_LATENCY`` (53 to
                                          ``FIGURE gpixels_per_s``
    ``registers``                         reset values, WSTRB, SLVERR, a write and a read
                                          together, widths written while their layer is queued,
-                                         ``TILE_ENABLE`` and ``cfg_rst_n`` mid-traffic
+                                         ``TILE_ENABLE`` and ``cfg_rst_n`` mid-traffic, writes
+                                         one address bit away from ``CONTROL`` while the
+                                         counters run
    ``bursts``                            a list at every offset of a read burst, also with one
                                          enabled tile; ``tready`` falling and rising in each
                                          cycle of a burst, and header-only lists at every
                                          offset of buffer 7's burst
    ``transitions``                       8 to 4, 4 to 8, 5 to 0, 0 to 5, latency per column,
                                          and lines that reach the high and low columns of
-                                         every unit's projection product, in every tile
+                                         every unit's projection product, lines 24 to 32
+                                         pixels off at the widest feather, a segment with
+                                         ``recip_e`` 0 and a near tie in the min tree, in
+                                         every unit of every tile
    ``malformed``                         malformed lists, fragments, ``rst_n`` at every beat
                                          position of a list
    ``backpressure``, two seeds           random ``tready``, a receiver that waits for
@@ -339,6 +344,171 @@ survivors are the three in the table. ``signoff run signoff/taree_sdm.toml
 --only design,bench,coverage,mutants`` gives the default draw's figures above.
 These lists came after the whole run R14, whose top bench is the one before
 them; the two runs above are their record.
+
+Six more draws of the recovered top's mutants were run with ``--seed 21`` to
+``26`` (``signoff/taree_sdm.vt.toml --only mutants``). All passed their bars
+and left 27 survivors between them, of which six are now caught.
+
+Five sit in the tiles' datapath. In tile 0's unit 2 (seed 21), a full
+adder of the distance square loses the term ``inputs[2] & (inputs[0] |
+inputs[1])`` of its carry into column 18, which takes 2^18 off d2. Its three
+inputs are the carries out of column 16, which ex alone sets. Below 32 pixels
+two of them are set only when ex has bits 3, 4, 11 and 12 and two of the bit
+pairs (5, 10), (6, 9) and (7, 8). The offset is then at least 28 pixels, where
+only the widest feather leaves alpha a slope, and its fractional bits come
+only from a line at an angle. Two steep lines 24 to 32 pixels left of the bin,
+at a width of 2047 (scale 512), now change 11 and 9 alphas of their bin under
+the mutant. The same lines catch a partial product of magnitude bits 10 and
+12 stuck at 0 in tile 7's unit 2 (seed 24). It takes 2^23 off d2 from 20
+pixels out, where none of the random lists in that unit came close enough at
+a wide feather.
+
+In tile 3's unit 1, a carry of the projection product into column 5 is stuck
+at 1 (seed 22), and bit 5 of the product's registered sum row is stuck at 0
+(seed 23). Either moves ``dot*recip_m`` by 32. The host's exponent is 9 or
+more for any line of a pixel or longer, so t hardly ever moves. We send a
+horizontal segment with ``recip_m`` 1 and ``recip_e`` 0 instead, so that t is
+dot itself and stays in range over about 12 pixels of each row, at a width of
+256 (scale 4096). The two mutants then change 89 and 43 alphas of the bin, and
+in the model the same segment also shows a stuck carry into column 4 or 8.
+Both kinds go to every tile in every unit's slot at the end of
+``transitions``.
+
+In tile 6's min tree (seed 25), bit 2 of the second pair's d2 is stuck at 1
+in its compare, so a pair that is 1 to 4 below the first loses when its bit 2
+is clear. That changes the root only where the two lie on either side of a
+square. Two more raw horizontal segments give d2 of 4356 (ex 66) and 4352 (ex
+16, ey 64) at pixel (0, 0), roots 66 and 65. ``transitions`` sends them in
+units 0 or 1 and 2 or 3 of every tile at a width of 16 (scale 65535), and the
+mutant moves that pixel's alpha from 155 to 151.
+
+The sixth (seed 23) drops bit 5 from the compare with ``CONTROL`` in the
+counter clear, so an all-ones write to 0x080 clears the counters too.
+``registers`` wrote the unmapped addresses only right after reset, with the
+counters at zero. It now writes all ones to 0x004, 0x010, 0x020, 0x080,
+0x100, 0x200, 0x400 and 0x800 (one address bit away from ``CONTROL``,
+without the enable and width registers) after traffic, and reads the counters
+back.
+
+The other 21 cannot reach the top's ports:
+
+.. table::
+
+   ============================================ ================================================
+   mutant (top, seeds 21 to 26)                 why no port shows it
+   ============================================ ================================================
+   tile 7's distance-square partial product of  bit 15 puts the offset at 128 pixels or more,
+   magnitude bits 10 and 15, bit 10 inverted    and the mutant moves d2 by 2^26 only, so dist
+   (seed 21)                                    stays over 121 pixels. Every scale the top can
+                                                bind (512 and up) saturates alpha beyond 64
+                                                pixels
+   tile 4's tree gate not forced open in reset  the gate's enable is the OR of the valid bits
+   (seed 21)                                    that the reset clears. The stall register
+                                                clears one cycle into the tile's reset, and
+                                                from then on any valid bit still set opens the
+                                                gate until reset clears it. The stage's other
+                                                registers are read only behind a valid slot
+   write stage 1 takes beats for column 0       its register also loads those beats, but
+   (seed 22)                                    column 1's buffers take only their own tile's
+                                                beats, and stage 2 only those for columns 2
+                                                and 3
+   the divider's ``bit_index`` with bit 2       the count starts at 11 and steps as (x - 1) xor
+   inverted at its register's input (seed 22)   4: 11, 14, 9, 12, 15, 10, 13, 8, 3, 6, 1, 4, 7,
+                                                2, 5, 0. That is still 16 busy cycles ending
+                                                at 0, so every quotient bit and the saturation
+                                                come out as before. Nothing reads the count
+                                                while idle
+   tile 6's issue stuck high in unit 3's pixel  as for a unit's issue stuck high above
+   counter (seed 22)
+   feeder 1's gate not forced open in reset     as for feeder 7's gate above
+   (seed 23)
+   tile 6's ``staging_full`` cleared while      as for tile 4's in seed 11
+   ``bin_start`` is low (seed 23)
+   tile 4 unit 2's staging writes without       ``next_segment`` steps down once for each
+   ``in_valid & ~in_header & ~stall``           record taken and returns to 7 with every
+   (seed 23)                                    header, so it names segment 2 or 6 only in the
+                                                cycle that segment's record sits in the input
+                                                register. A stalled cycle loads the same record
+                                                again, since the input register is frozen too
+   tile 4's square root, bit 5 of the remainder bit 5 needs a remainder of 32 or more after
+   after six root bits stuck at 0 (seed 24)     six root bits, so those bits are 16 or more and
+                                                the root is at least 16384 (64 pixels) with or
+                                                without the mutant. Alpha is saturated there
+   the stall tree's reset left out (seed 24)    the column's stall register then takes the
+                                                collector's last request at the first edge of
+                                                the reset and clears at the next. The tiles
+                                                and feeders of the column are in reset from
+                                                that first edge, with their gates forced open,
+                                                and ignore the stall
+   tile 0's ``root_valid`` without reset        as for tile 6's in seed 11
+   (seed 24)
+   tile 7's bin start on ``staging_full``       as for tile 3's ``~busy`` above
+   alone (seed 24)
+   tile 1 unit 2's staging writes without       every burst sends eight records ahead of its
+   ``~in_header`` (seed 24)                     header, so ``next_segment`` is back at 7 when
+                                                the header arrives and never names segment 2
+                                                or 6 then
+   tile 2's square root, bit 15 of the root     the root has bit 15 only from 128 pixels out,
+   left out of stage 6's subtraction (seed 25)  and the mutant changes only the bits below it,
+                                                so alpha stays saturated
+   tile 1 unit 2's distance-square carry into   below 64 pixels only bits 6 to 13 of ex and ey
+   column 24 at level 4, its OR term stuck at   reach this adder. Of their 65536 patterns, run
+   1 (seed 25)                                  through a copy of the adder tree, the 36 that
+                                                change the carry all put the offset at 76.9
+                                                pixels or more, where alpha is saturated
+   ``shade_valid`` without reset in tiles 1     as for tile 6's ``root_valid`` in seed 11. Zeros
+   and 5 (seed 25)                              from the reset ``root_valid`` fill the five
+                                                stages within the tile's reset, and the alpha
+                                                clock is open through it
+   tile 4's issue counter without reset         as for the tile's own survivor above. The
+   (seed 25)                                    counter is read only while busy, and every bin
+                                                start clears it
+   feeder 2 takes ``ready_q`` where it should   the two differ only in the first cycle after a
+   take ``ready_previous`` (seed 26)            stall, when the sequencer has resumed and the
+                                                tile has not, and only if ``rec_ready`` moved
+                                                just before the freeze. A rise seen a cycle
+                                                early starts the burst a cycle early. Apart
+                                                from the one after a reset, when nothing can
+                                                stall, a rise comes ``READY_LEAD`` issue cycles
+                                                before a bin ends, so the header then waits one
+                                                cycle in staging for the last issue. A fall
+                                                follows a header, when the feeder is not armed
+   write stage 2 compares ``{in_tile[1], 0}``   ``in_tile[1:0] >= 2`` is ``in_tile[1]`` alone,
+   with 2 (seed 26)                             so the logic is unchanged
+   bit 7 of ``S*1023`` stuck at 0 in tile 2's   adding 2048 leaves bits 10 to 0 alone, so
+   alpha rounding (seed 26)                     clearing a set bit 7 takes 128 from bits that
+                                                hold at least 128, and nothing borrows into
+                                                bit 11 or above. The shift by 12 drops it
+   ============================================ ================================================
+
+Each of the 21 passes 13 more runs with the mutant on: ``backpressure`` with
+seeds 3 to 6, ``resets`` with three more simulator seeds, ``access_resets``
+and ``malformed`` with one each, and ``bursts``, ``registers``,
+``transitions`` and ``workload``. These runs use the bench that each draw
+compiled with its mutants, as do the checks that the six new stimuli catch
+their mutants. The seed-21 and seed-23 draws were also run again in full with
+the new lists.
+
+.. table::
+
+   ========= ======================== ======================== ===================
+   draw      caught before            caught now               survivors now
+             (all, control)           (all, control)
+   ========= ======================== ======================== ===================
+   seed 21   28 of 30, 19 of 20       29 of 30, 19 of 20       4, 107
+   seed 22   27 of 30, 19 of 20       28 of 30, 19 of 20       14, 15, 107
+   seed 23   28 of 30, 17 of 20       30 of 30, 17 of 20       91, 104, 109
+   seed 24   27 of 30, 17 of 20       28 of 30, 17 of 20       12, 18, 100, 103,
+                                                               106
+   seed 25   27 of 30, 17 of 20       28 of 30, 17 of 20       10, 25, 99, 103,
+                                                               105
+   seed 26   27 of 30, 20 of 20       27 of 30, 20 of 20       10, 12, 14
+   default   28 of 30, 17 of 20       28 of 30, 17 of 20       3, 26, 94, 104, 110
+   ========= ======================== ======================== ===================
+
+The default draw's survivors are the five in the first table above. With
+the new lists ``make function-top`` passed its design and bench checks, and
+the default draw gave the figures in the table.
 
 Own checks
 ----------

@@ -443,6 +443,12 @@ def registers(rng):
     p.drain()
     p.counters()
 
+    # Writes of all ones one address bit away from CONTROL, with the counters
+    # past zero, so a clear from any of them shows.
+    for addr in (0x004, 0x010, 0x020, 0x080, 0x100, 0x200, 0x400, 0x800):
+        p.write(addr, 0xFFFFFFFF)
+    p.counters()
+
     # a width written while lists of its layer are queued
     set_widths(p, rng, range(4, 8))
     for index in range(24):
@@ -597,6 +603,11 @@ def projection_lists(layer):
         dot0 = (8 - ax) * dx + (8 - ay) * dy
         cross0 = (8 - ax) * dy - (8 - ay) * dx
         tests.append(m.encode_segment_fields(ax, ay, dx, dy, recip_m, recip_e, dot0, cross0))
+    return in_every_slot(tests, layer)
+
+
+def in_every_slot(tests, layer):
+    """Each test segment alone in each unit's slot, behind far points."""
     far = m.encode_segment(2000, 2000, 0, 0)
     lists = []
     for test in tests:
@@ -606,6 +617,53 @@ def projection_lists(layer):
             segments = [far] * slot + [test]
             header = m.encode_header(len(segments), layer, backdrop)
             lists.append([header] + segments)
+    return lists
+
+
+def distance_lists(layer):
+    """Steep lines 24 to 32 pixels left of the bin, for the widest feather.
+
+    The carries out of column 16 of the distance square meet in one full
+    adder, and ex alone sets them. Below 32 pixels two of them are set only
+    when ex has bits 3, 4, 11 and 12 and two of the bit pairs (5, 10), (6, 9)
+    and (7, 8), so the offset is at least 28 pixels and has fractional bits
+    that only a line at an angle gives. Alpha still has a slope there at a
+    scale of 512, and each line puts 15 to 20 pixels of a bin on such offsets.
+    """
+    return in_every_slot([m.encode_segment(-399, -838, 14, 1945),
+                          m.encode_segment(-418, -853, -8, 2037)], layer)
+
+
+def short_shift_lists(layer):
+    """A horizontal segment with recip_m 1 and recip_e 0, fields the host never sends.
+
+    t is then dot itself, in range over about 12 pixels of each row, and a
+    product bit stuck from column 3 up changes alphas of the bin. The host's
+    exponent is 9 or more for any line of a pixel or longer, which hides the
+    low columns.
+    """
+    return in_every_slot([m.encode_segment_fields(99, 119, 174, 0, 1, 0, -8259, 0)], layer)
+
+
+def near_tie_lists(layer):
+    """Two raw horizontal segments whose d2 at pixel (0, 0) differ by 4 across a square.
+
+    The first gives ex 66 and ey 0 (d2 4356, a root of 66), the second ex 16
+    and ey 64 (d2 4352, a root of 65). Their pairs in the min tree then hold
+    values that a compare off by its bit 2 would take the wrong way, and at a
+    scale of 65535 the root's last step moves alpha. The lists put the first
+    in unit 0 or 1 and the second in unit 2 or 3.
+    """
+    far = m.encode_segment(2000, 2000, 0, 0)
+    nearer = m.encode_segment_fields(7, 4, 1, 0, 1, 0, 0, 0)
+    farther = m.encode_segment_fields(3, 8, 1, 0, 1, 0, 28672, 0)
+    lists = []
+    for first in range(2):
+        for second in range(2, 4):
+            segments = [far] * 4
+            segments[first] = farther
+            segments[second] = nearer
+            lists.append([m.encode_header(4, layer, [0] * 16)] + segments)
     return lists
 
 
@@ -644,6 +702,16 @@ def transitions(rng):
     for beats in projection_lists(layer):
         for _ in range(m.TILES):
             p.send(beats)
+    p.drain()
+
+    # far offsets of the distance square, the low product columns and a near
+    # tie in the min tree
+    for layer, width, lists in ((10, 2047, distance_lists), (11, 256, short_shift_lists),
+                                (12, 16, near_tie_lists)):
+        p.write(m.FEATHER_WIDTH + 4 * layer, width)
+        for beats in lists(layer):
+            for _ in range(m.TILES):
+                p.send(beats)
     p.drain()
     p.counters()
     return p
