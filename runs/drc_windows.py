@@ -7,8 +7,8 @@ Usage: $PYTHON_EXE runs/drc_windows.py NAME=build/signoff/RUN/drc ... [--csv FIL
 Each window of a draw is a clip of the layout (drc/windowN.gds). The die is
 the bounding box of the boundary layer (235/0), cut into ceil(side / 10 um)
 windows along each side. Whole cells and long wires reach out of a clip, so a
-window is placed by the centre of the widest layer extent that fits within
-12 um both ways, which the clip cuts.
+window is placed by the centre of the widest extent within 12 um both ways,
+of a via layer where there is one.
 """
 import glob
 import math
@@ -18,6 +18,8 @@ import sys
 import klayout.db as db
 
 BOUNDARY = (235, 0)
+# via layers V1 to V9, whose small shapes the clip cuts cleanly
+CUTS = {21, 25, 35, 45, 55, 65, 75, 85, 95}
 
 
 def window_of(path):
@@ -34,7 +36,7 @@ def window_of(path):
         if (info.layer, info.datatype) == BOUNDARY:
             die = box
         else:
-            boxes.append(box)
+            boxes.append((info.layer, box))
     if die is None:
         sys.exit(f"{path}: no boundary layer {BOUNDARY[0]}/{BOUNDARY[1]}")
     if not boxes:
@@ -46,10 +48,11 @@ def window_of(path):
 
     # Vias and short wires are cut at the clip, so the widest extent that
     # still fits a window and its halo is the clip itself.
-    fitting = [box for box in boxes if box.width() <= 12 and box.height() <= 12]
+    fitting = [(layer in CUTS, box.area(), box) for layer, box in boxes
+               if box.width() <= 12 and box.height() <= 12]
     if not fitting:
         sys.exit(f"{path}: no layer fits one window")
-    clip = max(fitting, key=lambda box: box.area())
+    clip = max(fitting, key=lambda item: item[:2])[2]
     column = int((clip.center().x - die.left) / width)
     row = int((clip.center().y - die.bottom) / height)
     return (columns, rows), (column, row)
