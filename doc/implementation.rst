@@ -342,9 +342,10 @@ Neither is built.
 The estimates above were made for 1.6 um straps at 8 um and a 40 um bump
 pitch. The pitch then went to 35 um and the straps to 1.5 um at 5 um for
 current density (below), which takes the grid's sheet resistance from 2.0 to
-1.34 ohm/sq and each bump's area by a quarter. Sign-off's drop went from 1.34%
-(9.32 mV in ``u_tile_4``, R14) to 0.61% (4.27 mV at ``u_buffer_7.u_ram``) on
-VDD and from 1.30% to 0.55% on VSS.
+1.34 ohm/sq and each bump's area by a quarter. Sign-off's drop went from 1.33%
+(9.32 mV) to 1.11% (7.74 mV) on VDD and from 1.30% to 1.12% (7.86 mV) on VSS
+(R14 to R16), still at ``u_tile_4``'s pin midline, where the analysis feeds
+the tile.
 
 Current density
 ~~~~~~~~~~~~~~~

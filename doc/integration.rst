@@ -11,7 +11,7 @@ in *Taree-SDM interface*, and the floorplan and power plan that this page
 draws on are in *Taree-SDM implementation plan*.
 
 The block is signed off at both levels, before and after the Vt recovery, in
-the whole sign-off run R14, whose verdicts are entered in the run table of
+the whole sign-off run R16 (release 1.1), whose verdicts are entered in the run table of
 *Runs*. The figures below name the run that made them, and the last section
 lists what has and has not been run.
 
@@ -176,7 +176,7 @@ tolerance keeps all three of a pad's own straps under it. A standard flip-chip
 pitch of 130 um or more would give about three bumps a net on this die, far
 too few for the drop.
 
-The total on each rail is about 292 mA (204.4 mW at TT on the workload, R14).
+The total on each rail is about 293 mA (204.9 mW at TT on the workload, R16).
 In the strap-level model of the current-density check the worst pad exit
 carries 1.08 mA per um of strap, the M7 straps 1.12 mA/um and the M8 straps
 0.80 mA/um, against the plan's limit of 1.28 mA/um (*Taree-SDM implementation
@@ -200,19 +200,19 @@ chip team sets its own share out of what the block leaves.
    top's share                       2.4%, 16.8 mV     2.4%, 16.8 mV     implementation plan
    tile's share                      0.6%, 4.2 mV      0.6%, 4.2 mV      implementation plan
    top, built with the bump array    1.34%, 9.36 mV    1.31%, 9.15 mV    R11
+   top, 35 um bumps, 1.5 um straps   1.11%, 7.74 mV    1.12%, 7.86 mV    R16
    tile                              0.25%, 1.76 mV    0.25%, 1.77 mV    R07
    tile, R10 layout                  0.27%, 1.88 mV    0.26%, 1.85 mV    R10
-   block, top and R10 tile           1.61%, 11.24 mV   1.57%, 11.00 mV
-   left of the 3%                    1.39%, 9.76 mV    1.43%, 10.00 mV
+   block, R16 top and R10 tile       1.38%, 9.62 mV    1.38%, 9.71 mV
+   left of the 3%                    1.62%, 11.38 mV   1.62%, 11.29 mV
    ================================= ================= ================= ======================
 
-The worst VDD point is in ``u_tile_4`` and the worst VSS point in
-``u_tile_2``. Both figures are static, at TT, with ideal supplies at the
-bumps. Each pad is modelled as source points every micron along its own
-net's two M9 straps (34 points a pad), so the pad, its vias, the bumps and
-the package are not in them. The SRAMs' share of the current comes from the
-typical-only model, so the figures are estimates. The sign-off run R14 read
-1.34% on the top and 0.24% on the tile, within their shares.
+The worst points of R16 are both in ``u_tile_4``, where the analysis feeds the
+tile at its pin midline. Both figures are static, at TT, with ideal supplies
+at the bumps. Each pad is modelled as source points every micron along its
+own net's three M9 straps (51 points a pad), so the pad, its vias, the bumps
+and the package are not in them. The SRAMs' share of the current comes from
+the typical-only model, so the figures are estimates.
 
 Clocks
 ------
@@ -244,22 +244,23 @@ come out of the margin that the block leaves.
    ============================================ ========= =========
    worst pair, flat timing (R13)                35.9 ps   18.1 ps
    worst pair, flat timing (R14)                10.6 ps   6.6 ps
+   worst pair, flat timing (R16)                13.0 ps   5.7 ps
    the block's limit                            30 ps     30 ps
-   left for skew between the pins, R14          19.4 ps   23.4 ps
+   left for skew between the pins, R16          17.0 ps   24.3 ps
    ============================================ ========= =========
 
 On R13 two ``alphas_total`` registers sat on late leaves and the block was
 itself 5.9 ps over the limit at SS. The routed ECO now moves such registers to
 the crossing registers' leaves (see *Taree-SDM implementation plan*,
-Clocking), which leaves 19.4 ps at SS and 23.4 ps at FF for skew between the
-two pins. The chip must deliver the rising edges of ``clk`` and ``cfg_clk``
+Clocking), which leaves 17.0 ps at SS and 24.3 ps at FF for skew between the
+two pins (R16). The chip must deliver the rising edges of ``clk`` and ``cfg_clk``
 at the two pins within that. Jitter beyond the uncertainties above is not
 covered.
 
 The port budgets count from the clock as it reaches the block's registers,
-not from the pin. On the R14 layout the mean arrival of ``clk`` at the
-registers is 496 ps at SS, 355 ps at TT and 274 ps at FF, and that of
-``cfg_clk`` 490, 356 and 279 ps. The Liberty models carry these insertion
+not from the pin. On the R16 layout the mean arrival of ``clk`` at the top's
+registers and the tiles' is 508 ps at SS and 280 ps at FF, and that of
+``cfg_clk`` 481 and 273 ps (flat timing; TT was not measured there). The Liberty models carry these insertion
 delays from the clock pins.
 
 Resets
@@ -433,7 +434,7 @@ Some limits of the views, which the chip's own analysis should allow for:
 
 ``HANDOFF_STAGE=6_final`` builds the same views from the layouts before the
 recovery ECO. The ECO only swaps cells toward RVT by slack, so every place,
-wire and via stays. Leakage at TT (0.7 V, 25 C) on the R14 layouts fell as
+wire and via stays. Leakage at TT (0.7 V, 25 C) on the R16 layouts fell as
 below.
 
 .. table::
@@ -441,10 +442,10 @@ below.
    ============================== ============ ============ =========== ========================
    level                          before       after        recovered   mix after
    ============================== ============ ============ =========== ========================
-   tile                           19.715 uW    9.856 uW     50.0%       RVT 93.8%, SLVT 2.4%
-   top's own cells                7.567 uW     4.882 uW     35.5%       RVT 98.8%, SLVT 0.9%
-   eight tiles and the top        165.3 uW     83.7 uW      49.3%
-   the block with the SRAMs       1,196.5 uW   1,114.9 uW               estimate, 1,031.2 uW of
+   tile                           19.715 uW    9.556 uW     51.5%       RVT 94.2%, SLVT 2.2%
+   top's own cells                8.353 uW     4.537 uW     45.7%       RVT 99.0%, SLVT 0.6%
+   eight tiles and the top        166.1 uW     81.0 uW      51.2%
+   the block with the SRAMs       1,197.3 uW   1,112.2 uW               estimate, 1,031.2 uW of
                                                                         it from the SRAM model
    ============================== ============ ============ =========== ========================
 
