@@ -28,19 +28,24 @@ use ideal clocks. A record of each run is beside this page.
    R09  548ea06                top       sign-off  +61.7       0        +15.3    0          0       159,667 um2 die,  28 passed, ir open (19.03%), 205.7 mW;
                                                                                                     52.1%             recorded in runs/signoff.csv
    R10  13d9932 to 48e178d     tile,     route,    tile +37.0  0        +8.2     0          0       8,255 um2 tile,   ratio-true dies, channels 11.994 um, cfg_clk
-                               top       sign-off  top +61.1                                    159,315 um2 top   trunk copy (flat skew 18.9 ps SS), derived
-                                                                                                                  tile budgets; tile fails record only
+                               top       sign-off  top +61.1                                        159,315 um2 top   trunk copy (flat skew 18.9 ps SS), derived
+                                                                                                                      tile budgets; tile fails record only
    R11  66494ed                top       sign-off  n/a         n/a      n/a      0          n/a     159,315 um2       40 um bump array: ir 1.34% VDD, 1.31% VSS
-                                         (ir,                                                                     (R09 19.03%, 17.44%)
+                                         (ir,                                                                         (R09 19.03%, 17.44%)
                                          grid)
    R12  7de459a copy, 1a3149b  tile,     Vt ECO    tile +14.7  0        +8.4     n/a        n/a     no change         tile ECO SIGNOFF PASS on the R07 copy;
-                               top                 top +6.1                                                       leakage tile 17.1 to 8.8 uW, top 6.7 to 3.5
-                                                                                                                  uW on R10
+                               top                 top +6.1                                                           leakage tile 17.1 to 8.8 uW, top 6.7 to 3.5
+                                                                                                                      uW on R10
    R13  3285c18, clean clone   all       sign-off  tile +37.0  0        +8.2     0          0       8,255 um2 tile,   PASS tile, top, tile.vt; FAIL top.vt setup
                                                    top +69.2            +14.1                       159,315 um2 top   -1.3 ps; own flat skew 35.9 ps; 15 of 20
-                                                                                                                  steps pass
+                                                                                                                      steps pass
    R14  97b9569, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       8,255 um2 tile,   SIGNOFF PASS at all four; flat skew 10.6 ps;
                                                    top +64.8            +15.4                       159,315 um2 top   top.vt +1.8 ps; 19 of 19 steps pass
    R15  f16dd3d, R14 layouts   tile,     release   as R14      0        as R14   0          0       as R14            --release SIGNOFF PASS at sdm_tile,
-                               top                                                                                sdm_tile.vt, taree_sdm.vt (record R14)
+                               top                                                                                    sdm_tile.vt, taree_sdm.vt (record R14)
+   R16  3e0feb9, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       159,315 um2 top,  1.1: PASS tile, top, tile.vt; top.vt killed
+                                                   top +62.0            +15.0                       26,412 top cells  (out of memory); 19 of 20 steps; current
+                                                                                                                      density 1.08 mA/um; ir 1.12%
+   R17  R16's build, 1817a87   top.vt,   sign-off, top.vt      0        +15.0 ps   0          0       as R16            top.vt alone: FAIL, mutants killed (memory)
+                               releases  release   top +11.1                                                             --release PASS sdm_tile, sdm_tile.vt
    ==== ====================== ========= ========= =========== ======== ======== ========== ======= ================= ============================================
