@@ -83,7 +83,7 @@ killed by the kernel for memory beside the recovered top's sign-off, and
 that of ``taree_sdm.vt`` was not started, since the configuration itself has
 no pass yet.
 
-``signoff run signoff/taree_sdm.vt.toml --record`` alone on R16's build (R17)
+``signoff run signoff/taree_sdm.vt.toml --record`` on R16's build (R17)
 gave SIGNOFF FAIL: 31 checks passed, and mutants could not
 run, because the kernel killed the RTL read for memory while the closed top's
 release run went beside it. Its worst setup path at SS: 0.011079 ns (at least 0), u_collector.alphas_sent[0]$_DFF_P_/QN to u_core_regs.alphas_total[30]$_SDFF_PP0_/D. The
