@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst DC current per um of width on the top's M7 to M9 supply straps, from a strap-level resistor model."""
+"""Worst DC current per um of width on the top's M5 to M9 supply straps, from a strap-level resistor model."""
 
 import argparse
 import bisect
@@ -15,13 +15,16 @@ for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
 import numpy as np
 
 NETS = ("VDD", "VSS")
-STRAP_LAYERS = ("M7", "M8", "M9")
+STRAP_LAYERS = ("M5", "M6", "M7", "M8", "M9")
+KIT_LAYERS = ("M5", "M6", "M7")
+UPPER_LAYERS = ("M7", "M8", "M9")
 SHEET_OHM = 0.401
 SUPPLY_V = 0.7
 LIMIT = 1.28
+DENSITY_LIMIT = 2.0
 
-# cut layer: metal below, metal above, ohm per cut
-CUTS = {"V6": ("M6", "M7", 8.2), "V7": ("M7", "M8", 8.2), "V8": ("M8", "M9", 6.3)}
+# cut layer: metal below, metal above
+CUTS = {"V4": ("M4", "M5"), "V5": ("M5", "M6"), "V6": ("M6", "M7"), "V7": ("M7", "M8"), "V8": ("M8", "M9")}
 
 # The SRAM's figure in the sign-off drop analysis of run R14 (3.0 mW from its
 # Liberty plus the 6 mW the requirements count), not in the figures table.
@@ -55,7 +58,14 @@ def parse_via(statement):
         if "ROWCOL" in words:
             at = words.index("ROWCOL")
             rows, columns = int(words[at + 1]), int(words[at + 2])
-        return name, (bottom, cut, top, rows * columns)
+        at = words.index("CUTSIZE")
+        size_x, size_y = int(words[at + 1]), int(words[at + 2])
+        spacing_x, spacing_y = 0, 0
+        if "CUTSPACING" in words:
+            at = words.index("CUTSPACING")
+            spacing_x, spacing_y = int(words[at + 1]), int(words[at + 2])
+        extent = (columns * size_x + (columns - 1) * spacing_x, rows * size_y + (rows - 1) * spacing_y)
+        return name, (bottom, cut, top, rows * columns, extent)
     layers = [words[at + 1] for at, word in enumerate(words) if word in ("RECT", "POLYGON")]
     if not layers:
         raise ModelError(f"via {name} has neither a rule nor shapes")
@@ -64,7 +74,14 @@ def parse_via(statement):
     if len(cut_layers) != 1 or len(metal_layers) != 2:
         raise ModelError(f"via {name}: cannot tell its cut layer from {sorted(set(layers))}")
     cut = cut_layers[0]
-    return name, (metal_layers[0], cut, metal_layers[1], layers.count(cut))
+    corners = [[int(word) for word in re.findall(r"-?\d+", rect)]
+               for rect in re.findall(rf"RECT {cut} (\( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))", statement)]
+    extent = (0, 0)
+    if corners:
+        xs = [value for corner in corners for value in corner[0::2]]
+        ys = [value for corner in corners for value in corner[1::2]]
+        extent = (max(xs) - min(xs), max(ys) - min(ys))
+    return name, (metal_layers[0], cut, metal_layers[1], layers.count(cut), extent)
 
 
 def read_def(path, masters):
@@ -137,11 +154,11 @@ def read_def(path, masters):
                 if via is not None:
                     if via not in via_rules:
                         raise ModelError(f"{path}:{number}: via {via} is not defined in the DEF")
-                    bottom, cut, top, cuts = via_rules[via]
+                    bottom, cut, top, cuts, extent = via_rules[via]
                     if cut in CUTS:
                         if (bottom, top) != CUTS[cut][:2]:
                             raise ModelError(f"{path}:{number}: via {via} joins {bottom} and {top} through {cut}")
-                        layout["vias"].append((net, cut, x, y, cuts, number))
+                        layout["vias"].append((net, cut, x, y, cuts, number, extent))
                     continue
                 x2 = x if x2 == "*" else int(x2)
                 y2 = y if y2 == "*" else int(y2)
@@ -216,6 +233,65 @@ def read_sources(path):
     return points
 
 
+def lef_widths(path, layers):
+    widths = {}
+    layer = None
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if words[:1] == ["LAYER"] and len(words) == 2:
+                layer = words[1]
+            elif words[:1] == ["END"] and words[1:] == [layer]:
+                layer = None
+            elif layer in layers and layer not in widths and re.fullmatch(r"WIDTH [\d.]+ ;", " ".join(words)):
+                widths[layer] = float(words[1])
+    missing = [layer for layer in layers if layer not in widths]
+    if missing:
+        raise ModelError(f"{path}: no default WIDTH for {', '.join(missing)}")
+    return widths
+
+
+def kit_resistance(rc_path, tech_lef):
+    """Sheet resistance of M5 to M7 and ohm per cut of V4 to V8, as the layout tool's RC file gives them."""
+    per_um, per_cut = {}, {}
+    with open(rc_path) as lines:
+        for number, line in enumerate(lines, 1):
+            match = re.match(r"\s*set_layer_rc\s+-(layer|via)\s+(\w+)\s+-resistance\s+(\S+)", line)
+            if not match:
+                continue
+            kind, layer, value = match.groups()
+            try:
+                (per_um if kind == "layer" else per_cut)[layer] = float(value)
+            except ValueError:
+                raise ModelError(f"{rc_path}:{number}: unparsed resistance {value!r}")
+    missing = [layer for layer in KIT_LAYERS if layer not in per_um] + [cut for cut in CUTS if cut not in per_cut]
+    if missing:
+        raise ModelError(f"{rc_path}: no resistance for {', '.join(missing)}")
+
+    # The file gives kohm per um of a minimum-width wire and kohm per cut.
+    widths = lef_widths(tech_lef, KIT_LAYERS)
+    sheet = {layer: 1000 * per_um[layer] * widths[layer] for layer in KIT_LAYERS}
+    cut_ohm = {cut: 1000 * per_cut[cut] for cut in CUTS}
+
+    # The M7 to M9 limit rests on sign-off's 0.401 ohm/sq, so the kit's M7
+    # must give the same figure for the lower layers to share its resistivity.
+    if abs(sheet["M7"] / SHEET_OHM - 1) > 0.005:
+        raise ModelError(f"{rc_path}: M7 gives {sheet['M7']:.4f} ohm/sq, not the {SHEET_OHM} ohm/sq "
+                         f"of the M7 to M9 limit")
+    sheet.update({layer: SHEET_OHM for layer in UPPER_LAYERS})
+    return sheet, cut_ohm
+
+
+def layer_limits(sheet):
+    """Limit per layer in mA/um at DENSITY_LIMIT MA/cm2, with one resistivity for every layer."""
+    upper_nm = 100 * LIMIT / DENSITY_LIMIT
+    resistivity = SHEET_OHM * upper_nm
+    thickness = {layer: resistivity / sheet[layer] for layer in STRAP_LAYERS}
+    limits = {layer: DENSITY_LIMIT * thickness[layer] / 100 for layer in STRAP_LAYERS}
+    limits.update({layer: LIMIT for layer in UPPER_LAYERS})
+    return resistivity, thickness, limits
+
+
 # pads
 
 def find_pads(sources, die):
@@ -270,6 +346,7 @@ class Strap:
         self.net, self.layer, self.vertical = net, layer, vertical
         self.centre, self.low, self.high, self.width = centre, low, high, width
         self.positions = set()
+        self.landings = []
 
     def point(self, along):
         return (self.centre, along) if self.vertical else (along, self.centre)
@@ -337,7 +414,8 @@ class Network:
         self.places = []
         self.edges = []
         self.fixed = set()
-        self.load_points = []
+        self.tile_points = []
+        self.stack_points = []
 
     def node(self, strap, along):
         key = (id(strap), along)
@@ -370,31 +448,48 @@ def outlines(layout, master, size):
     return found
 
 
-def build_network(net, straps, index, vias, sources, units):
+def build_network(net, straps, index, vias, sources, units, sheet, cut_ohm, tiles):
     network = Network(net)
 
-    # strap-to-strap vias
-    for via_net, cut, x, y, cuts, number in vias:
-        if via_net != net or cut == "V6":
-            continue
-        lower, upper, ohm = CUTS[cut]
-        ends = []
-        for layer in (lower, upper):
-            strap, along = index.find(net, layer, x, y)
-            if strap is None:
-                raise ModelError(f"DEF line {number}: {cut} via of {net} at ({x / units:.3f}, {y / units:.3f}) "
-                                 f"has no {layer} strap")
-            ends.append(network.node(strap, along))
-        network.edges.append((ends[0], ends[1], ohm / cuts, None, None, None))
+    def where(x, y):
+        return f"({x / units:.3f}, {y / units:.3f})"
 
-    # load points, the V6 cuts under the M7 straps
-    for via_net, cut, x, y, cuts, number in vias:
-        if via_net != net or cut != "V6":
+    # strap-to-strap vias
+    for via_net, cut, x, y, cuts, number, extent in vias:
+        if via_net != net or cut == "V4":
             continue
-        strap, along = index.find(net, "M7", x, y)
+        lower, upper = CUTS[cut]
+        low_strap, low_along = index.find(net, lower, x, y)
+
+        # A V6 cut over a tile stands on the tile's own M6 pin, which the
+        # top's DEF does not hold, so it is where the tile draws its current.
+        if cut == "V6" and low_strap is None:
+            if not any(inside(box, x, y) for _, box in tiles):
+                raise ModelError(f"DEF line {number}: V6 via of {net} at {where(x, y)} has no M6 strap")
+            strap, along = index.find(net, "M7", x, y)
+            if strap is None:
+                raise ModelError(f"DEF line {number}: V6 via of {net} at {where(x, y)} has no M7 strap")
+            network.tile_points.append((x, y, network.node(strap, along), cut_ohm["V6"] / cuts))
+            continue
+
+        ends = []
+        for layer, strap, along in ((lower, low_strap, low_along), (upper, *index.find(net, upper, x, y))):
+            if strap is None:
+                raise ModelError(f"DEF line {number}: {cut} via of {net} at {where(x, y)} has no {layer} strap")
+            ends.append(network.node(strap, along))
+            half = (extent[1] if strap.vertical else extent[0]) / 2
+            strap.landings.append((along - half, along + half))
+        network.edges.append((ends[0], ends[1], cut_ohm[cut] / cuts, None, None, None))
+
+    # load points below the M5 straps, the V4 cuts of the stacks from the
+    # rails and from the SRAMs' M4 pins
+    for via_net, cut, x, y, cuts, number, extent in vias:
+        if via_net != net or cut != "V4":
+            continue
+        strap, along = index.find(net, "M5", x, y)
         if strap is None:
-            raise ModelError(f"DEF line {number}: V6 via of {net} at ({x / units:.3f}, {y / units:.3f}) has no M7 strap")
-        network.load_points.append((x, y, network.node(strap, along), CUTS["V6"][2] / cuts))
+            raise ModelError(f"DEF line {number}: V4 via of {net} at {where(x, y)} has no M5 strap")
+        network.stack_points.append((x, y, network.node(strap, along), cut_ohm["V4"] / cuts))
 
     # bumps
     for x, y in sources:
@@ -409,7 +504,7 @@ def build_network(net, straps, index, vias, sources, units):
             positions = sorted(strap.positions)
             for low, high in zip(positions, positions[1:]):
                 length = (high - low) / units
-                resistance = SHEET_OHM * length / (strap.width / units)
+                resistance = sheet[layer] * length / (strap.width / units)
                 network.edges.append((network.nodes[id(strap), low], network.nodes[id(strap), high],
                                       resistance, strap, low, high))
     return network
@@ -511,6 +606,8 @@ def main():
     parser.add_argument("--sources", required=True, help="bump source points, NET M9 X Y")
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF, for each layer's default width")
+    parser.add_argument("--rc-file", required=True, help="the kit's set_layer_rc script")
     parser.add_argument("--figures", required=True, help="the run table, name,figure,value")
     parser.add_argument("--top", default="taree_sdm.vt", help="configuration whose power_mw is the total")
     parser.add_argument("--tile", default="sdm_tile.vt", help="configuration whose power_mw is one tile")
@@ -550,6 +647,9 @@ def check(args):
             if not any(via[0] == net and via[1] == cut for via in layout["vias"]):
                 raise ModelError(f"{args.def_file}: no {cut} via on {net}")
 
+    sheet, cut_ohm = kit_resistance(args.rc_file, args.tech_lef)
+    resistivity, thickness, limits = layer_limits(sheet)
+
     straps = build_straps(layout["wires"])
     index = StrapIndex(straps)
     pad_size, pitch, pads = find_pads(sources, [value / units for value in layout["die"]])
@@ -562,6 +662,11 @@ def check(args):
         f"loads at {SUPPLY_V} V: {len(tiles)} tiles at {tile_mw:.3f} mW ({args.tile}), "
         f"{len(srams)} SRAMs at {SRAM_MW:.2f} mW, the rest {rest_mw:.3f} mW of {total_mw:.3f} mW ({args.top})",
         f"bumps: {len(pads)} pads of {pad_size:.1f} um at {pitch:.1f} um",
+        f"limits at {DENSITY_LIMIT:.0f} MA/cm2, one resistivity of {resistivity / 10:.3f} uohm cm "
+        f"({SHEET_OHM} ohm/sq at {thickness['M7']:.1f} nm), sheet from {args.rc_file}:",
+        *(f"  {layer}  {sheet[layer]:.4f} ohm/sq  {thickness[layer]:5.1f} nm  {limits[layer]:.3f} mA/um"
+          for layer in STRAP_LAYERS),
+        "cuts: " + ", ".join(f"{cut} {cut_ohm[cut]:.1f}" for cut in CUTS) + " ohm each",
         "",
     ]
     segments = []
@@ -569,31 +674,32 @@ def check(args):
     pad_lines = []
     drops = []
     for net in NETS:
-        network = build_network(net, straps, index, layout["vias"], sources[net], units)
+        network = build_network(net, straps, index, layout["vias"], sources[net], units, sheet, cut_ohm, tiles)
 
-        # loads by outline; an SRAM with no V6 cut over it is fed at its M7 nodes
+        # loads by outline: a tile at the V6 cuts over it, an SRAM at the V4
+        # cuts on its M4 pins, the rest at the V4 cuts of the rail stacks
         loads = {}
-        load_points = network.load_points
-        claimed = set()
         feeds = []
         for name, box in tiles:
-            points = [point for point in load_points if inside(box, point[0], point[1])]
+            points = [point for point in network.tile_points if inside(box, point[0], point[1])]
             if not points:
                 raise ModelError(f"{net}: no V6 via over tile {name}")
             feeds.append(("tile", name, points, tile_mw))
+        for point in network.stack_points:
+            for name, box in tiles:
+                if inside(box, point[0], point[1]):
+                    raise ModelError(f"{net}: V4 via at {format_point(point[0] / units, point[1] / units)} "
+                                     f"over tile {name}")
+        claimed = set()
         for name, box in srams:
-            points = [point for point in load_points if inside(box, point[0], point[1])]
+            points = [point for point in network.stack_points if inside(box, point[0], point[1])]
             if not points:
-                points = [(*strap.point(along), node, 0.0) for node, (strap, along) in enumerate(network.places)
-                          if strap.layer == "M7" and inside(box, *strap.point(along))]
-            if not points:
-                raise ModelError(f"{net}: nothing in the model over SRAM {name}")
+                raise ModelError(f"{net}: no V4 via over SRAM {name}")
             feeds.append(("sram", name, points, SRAM_MW))
-        for _, _, points, _ in feeds:
-            claimed.update((point[0], point[1]) for point in points)
-        spine = [point for point in load_points if (point[0], point[1]) not in claimed]
+            claimed.update(id(point) for point in points)
+        spine = [point for point in network.stack_points if id(point) not in claimed]
         if not spine:
-            raise ModelError(f"{net}: no V6 via in the spine")
+            raise ModelError(f"{net}: no V4 via in the spine")
         feeds.append(("spine", "rest", spine, rest_mw))
         point_current = {}
         for kind, name, points, power in feeds:
@@ -606,7 +712,7 @@ def check(args):
 
         drop, current, bump_current, iterations, floating, supplied = analyse(network, loads)
 
-        # worst drop at a load point, the via below the M7 node included
+        # worst drop at a load point, its own via included
         worst_drop, worst_at = -1.0, None
         for point, share in point_current.items():
             value = drop[point[2]] + share * point[3]
@@ -616,8 +722,8 @@ def check(args):
         lines.append(f"{net}: {len(network.nodes)} nodes, {len(network.edges)} resistors, "
                      f"{len(network.fixed)} bump points, {floating} nodes on unfed straps, "
                      f"{iterations} iterations, {supplied:.2f} mA")
-        lines.append(f"{net}: load points {feed_counts['tile']} over tiles, {feed_counts['sram']} over SRAMs, "
-                     f"{feed_counts['spine']} in the spine; worst drop {worst_drop:.2f} mV at "
+        lines.append(f"{net}: load points {feed_counts['tile']} over tiles (V6), "
+                     f"{feed_counts['sram']} over SRAMs (V4), {feed_counts['spine']} in the spine (V4); worst drop {worst_drop:.2f} mV at "
                      f"{format_point(worst_at[0] / units, worst_at[1] / units)}")
 
         # An M9 segment inside its own pad runs between bump points, which
@@ -640,6 +746,8 @@ def check(args):
 
         # pad exits on the M8 and M9 straps under each pad
         half = pad_size / 2
+        exit_edges = [(edge, flow) for edge, flow in zip(network.edges, current)
+                      if edge[3] is not None and edge[3].layer in ("M8", "M9")]
         for pad_net, cx, cy in pads:
             if pad_net != net:
                 continue
@@ -647,10 +755,8 @@ def check(args):
             bump = sum(bump_current[node] for node in network.fixed
                        if inside(box, *(value / units for value in network.places[node][0].point(network.places[node][1]))))
             pad_exits = []
-            for edge, flow in zip(network.edges, current):
+            for edge, flow in exit_edges:
                 strap = edge[3]
-                if strap is None or strap.layer not in ("M8", "M9"):
-                    continue
                 centre = strap.centre / units
                 if not (box[0] <= centre <= box[2] if strap.vertical else box[1] <= centre <= box[3]):
                     continue
@@ -664,17 +770,63 @@ def check(args):
             pad_lines.append(((net, cx, cy), bump, pad_exits))
         lines.append("")
 
-    lines.append(f"worst segments by layer, limit {LIMIT:.2f} mA/um")
-    lines.append(f"{'layer':<6}{'net':<5}{'segment, um':<42}{'mA':>8}{'width um':>10}{'mA/um':>8}")
+    def over(strap, low, high):
+        x, y = strap.point((low + high) / 2)
+        for name, box in srams + tiles:
+            if inside(box, x, y):
+                return name
+        return "spine"
+
+    heading = f"{'layer':<6}{'net':<5}{'segment, um':<42}{'mA':>8}{'width um':>10}{'mA/um':>8}{'limit':>8}  over"
+
+    def row(item):
+        density, flow, strap, low, high = item
+        return (f"{strap.layer:<6}{strap.net:<5}{describe(strap, low, high, units):<42}{flow:>8.3f}"
+                f"{strap.width / units:>10.3f}{density:>8.3f}{limits[strap.layer]:>8.3f}  {over(strap, low, high)}")
+
+    lines.append("worst segments by layer, each against its own limit in mA/um")
+    lines.append(heading)
     worst = {}
     for layer in STRAP_LAYERS:
         ranked = sorted((item for item in segments if item[2].layer == layer), key=lambda item: -item[0])
         if not ranked:
             raise ModelError(f"no {layer} segment in the model")
         worst[layer] = ranked[0][0]
-        for density, flow, strap, low, high in ranked[:SHOWN]:
-            lines.append(f"{layer:<6}{strap.net:<5}{describe(strap, low, high, units):<42}"
-                         f"{flow:>8.3f}{strap.width / units:>10.3f}{density:>8.3f}")
+        lines.extend(row(item) for item in ranked[:SHOWN])
+    lines.append("")
+
+    # M5 and M6 by outline, so that the spine shows beside the SRAMs
+    lines.append("worst M5 and M6 segment over each SRAM and in the spine")
+    lines.append(heading)
+    for layer in ("M5", "M6"):
+        by_place = {}
+        for item in segments:
+            if item[2].layer == layer:
+                place = over(item[2], item[3], item[4])
+                if place not in by_place or item[0] > by_place[place][0]:
+                    by_place[place] = item
+        for name, _ in srams:
+            if name not in by_place:
+                raise ModelError(f"no {layer} segment over SRAM {name}")
+        if "spine" not in by_place:
+            raise ModelError(f"no {layer} segment in the spine")
+        lines.extend(row(by_place[name]) for name in [name for name, _ in srams] + ["spine"])
+    lines.append("")
+
+    # A via is one node at its centre, so a short segment between two vias
+    # can lie under the cuts of one of them, where the current is already
+    # leaving the strap. The verdict counts those segments as before.
+    def in_landing(strap, low, high):
+        return any(start <= low and high <= end for start, end in strap.landings)
+
+    lines.append("worst segment by layer outside the via landings, for reference")
+    lines.append(heading)
+    for layer in STRAP_LAYERS:
+        ranked = sorted((item for item in segments if item[2].layer == layer), key=lambda item: -item[0])
+        outside = next((item for item in ranked if not in_landing(*item[2:])), None)
+        if outside is None:
+            raise ModelError(f"no {layer} segment outside the via landings")
+        lines.append(row(outside))
     lines.append("")
 
     lines.append("worst pad exits, the M8 and M9 segments that cross a pad's edge")
@@ -713,13 +865,16 @@ def check(args):
     lines.append(f"worst pad: {net} at {format_point(cx, cy)}, worst end on {strap.layer} "
                  f"{'x' if strap.vertical else 'y'} {strap.centre / units:.3f} ({strap.width / units:.3f} um wide), "
                  f"busiest M9 strap at x {busiest / units:.3f}")
-    lines.append(f"worst drop of the model: VDD {drops[0]:.2f} mV, VSS {drops[1]:.2f} mV (to the V6 cuts)")
+    lines.append(f"worst drop of the model: VDD {drops[0]:.2f} mV, VSS {drops[1]:.2f} mV "
+                 f"(to the V4 cuts under the SRAMs and the spine, the V6 cuts over the tiles)")
     lines.append("")
 
-    passed = all(value <= LIMIT for value in worst.values())
-    lines.append(f"{'PASS' if passed else 'FAIL'} current density: worst M7 {worst['M7']:.2f}, "
-                 f"M8 {worst['M8']:.2f}, M9 {worst['M9']:.2f}, pad exit {worst['pad exit']:.2f} mA/um "
-                 f"(at most {LIMIT:.2f})")
+    limits["pad exit"] = LIMIT
+    passed = all(worst[part] <= limits[part] for part in worst)
+    lines.append(f"{'PASS' if passed else 'FAIL'} current density: worst M5 {worst['M5']:.2f} "
+                 f"(at most {limits['M5']:.2f}), M6 {worst['M6']:.2f} (at most {limits['M6']:.2f}), "
+                 f"M7 {worst['M7']:.2f}, M8 {worst['M8']:.2f}, M9 {worst['M9']:.2f}, "
+                 f"pad exit {worst['pad exit']:.2f} mA/um (at most {LIMIT:.2f})")
     return lines, passed
 
 

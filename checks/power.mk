@@ -1,4 +1,4 @@
-# Current density of the top's supply straps on M7 to M9, from a strap-level
+# Current density of the top's supply straps on M5 to M9, from a strap-level
 # resistor model of the routed layout. A missing input fails.
 
 CHECK_SCRATCH ?= build/checks_scratch
@@ -7,6 +7,8 @@ CHECK_DENSITY_DEF ?= build/$(TOP)/$(CHECK_DENSITY_STAGE).def
 CHECK_DENSITY_SOURCES ?= build/$(TOP)/power_sources.txt
 CHECK_DENSITY_TILE_LEF ?= build/$(TILE)/$(TILE).lef
 CHECK_DENSITY_SRAM_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+CHECK_DENSITY_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+CHECK_DENSITY_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
 CHECK_DENSITY_FIGURES ?= runs/signoff.csv
 CHECK_DENSITY_REPORT ?= $(CHECK_SCRATCH)/current_density_$(CHECK_DENSITY_STAGE).rpt
 
@@ -20,6 +22,7 @@ CHECK_DENSITY_POWER ?= $(if $(filter 7_vt,$(CHECK_DENSITY_STAGE)),.vt)
 density_check = mkdir -p $(CHECK_SCRATCH); \
     python3 checks/current_density.py $(1) --sources $(CHECK_DENSITY_SOURCES) \
         --tile-lef $(CHECK_DENSITY_TILE_LEF) --sram-lef $(CHECK_DENSITY_SRAM_LEF) \
+        --tech-lef $(CHECK_DENSITY_TECH_LEF) --rc-file $(CHECK_DENSITY_RC) \
         --figures $(CHECK_DENSITY_FIGURES) --top $(TOP)$(CHECK_DENSITY_POWER) --tile $(TILE)$(CHECK_DENSITY_POWER) \
         --report $(2) $(3); \
     status=$$?

@@ -289,10 +289,13 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
-# Each SRAM draws about 13 mA through its own 16.7 um width, so it gets M7
-# straps at twice the core grid's density, bound to the instance.
+# Each SRAM draws about 13 mA through its own 16.7 um width, so it gets a
+# grid of its own, bound to the instance: M7 at twice the core grid's density,
+# and M5 and M6 at four times it. At 5.4 um the M5 straps over a mirrored SRAM
+# carried 2.2 mA/um against the 1.1 that their thickness allows.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells fakeram_256x128 -halo $macro_halo
-add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.7
+add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid sram_grid -layer M7 -width 0.544 -spacing 0.448 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
