@@ -217,10 +217,11 @@ and the bumps run over it. M8 and M9 carry no signals, and M7 is as before,
 so the top's signal routing up to M7 and its pin access do not change.
 
 Below M7 the spine has M1 and M2 follow-pin rails under its cells, joined
-through M2 to M5 and M6 straps at 5.4 um, as in the tile. Each SRAM gets M5
-straps at 5.4 um over its M4 supply pins in a grid of its own, joined up to
-M6, and M7 straps at 5.4 um, twice the core's density, bound to the instance.
-The tiles' grid ends in their M6 pins, which the M7 straps cross.
+through M2 to M5 and M6 straps at 5.4 um, as in the tile. Each SRAM has a
+grid of its own, bound to the instance: M5 and M6 straps at 2.7 um over its M4
+supply pins, four times the core's density, and M7 straps at 5.4 um, twice the
+core's. The core's M5 to M7 straps stop at an SRAM's halo. The tiles' grid ends
+in their M6 pins, which the M7 straps cross.
 
 .. table::
 
@@ -231,6 +232,8 @@ The tiles' grid ends in their M6 pins, which the M7 straps cross.
    M8    horizontal 1.5 um   2.5 um        5.0 um        1.34 ohm/sq
    M7    vertical   0.544 um 0.992 um      10.8 um       8.0 ohm/sq
    M7    over SRAMs 0.544 um 0.992 um      5.4 um        4.0 ohm/sq
+   M6    over SRAMs 0.288 um 0.384 um      2.7 um        3.6 ohm/sq
+   M5    over SRAMs 0.12 um  0.192 um      2.7 um        10.4 ohm/sq
    ===== ========== ======== ============= ============= =====================
 
 Sign-off reads 0.401 ohm/sq on M7 to M9, so one net's straps on M8 or M9 give
@@ -270,8 +273,8 @@ What the chip must provide:
                           corner in R0, for i = 0 to 13 and j = 0 to 8, VDD
                           where i + j is even; within 0.5 um, so that each pad
                           keeps its three straps
-   current a bump         4.6 mA on average, up to 12.4 mA, in the strap
-                          model of the current-density check (R16)
+   current a bump         4.6 mA on average, up to 12.8 mA, in the strap
+                          model of the current-density check (R19)
    ====================== =====================================================
 
 The bump coordinates follow from the die, and the layout writes them into the
@@ -344,8 +347,8 @@ pitch. The pitch then went to 35 um and the straps to 1.5 um at 5 um for
 current density (below), which takes the grid's sheet resistance from 2.0 to
 1.34 ohm/sq and each bump's area by a quarter. Sign-off's drop went from 1.33%
 (9.32 mV) to 1.11% (7.74 mV) on VDD and from 1.30% to 1.12% (7.86 mV) on VSS
-(R14 to R16), still at ``u_tile_4``'s pin midline, where the analysis feeds
-the tile.
+(R14 to R16, the same in R19), still at ``u_tile_4``'s pin midline, where
+the analysis feeds the tile.
 
 Current density
 ~~~~~~~~~~~~~~~
@@ -355,6 +358,24 @@ sheet resistance that sign-off reads, 0.401 ohm/sq on M7 to M9, implies one
 thickness for the three layers, 64 nm for copper, which allows 1.28 mA per um
 of width on each of them.
 
+The kit states no layer thickness either, so below M7 we keep the resistivity
+that these figures imply (2.57 uohm cm) and let each layer's sheet resistance
+give its thickness and limit. The sheet resistance is the platform's RC setting
+for the layer (resistance per um of a minimum-width wire) times that width,
+which gives exactly 0.401 ohm/sq on M7. The extraction rules agree within 2%.
+
+.. table::
+
+   ========== ============ =========== ============
+   layer      sheet        thickness   limit
+   ========== ============ =========== ============
+   M5         0.463 ohm/sq 55.4 nm     1.11 mA/um
+   M6         0.380 ohm/sq 67.6 nm     1.35 mA/um
+   M7 to M9   0.401 ohm/sq 64.0 nm     1.28 mA/um
+   ========== ============ =========== ============
+
+The same settings give 11.8 ohm a cut for V4 and V5.
+
 A bump's current leaves its pad along the M9 straps of its net, both ways, and
 through V8 along the M8 straps of its net under it. An SRAM pair draws 25.7 mA
 on 2,809 um2 (6.4 W/mm2), far more than the tiles (1.9 W/mm2), so the pads
@@ -363,14 +384,22 @@ hold: in a strap-level model one end carries up to a fifth of its bump's
 current.
 
 ``make check-current-density`` measures it. It builds a resistor model of the
-M7, M8 and M9 straps of each net from the routed DEF, with the vias between
-them, feeds it at the bump points of the sign-off configuration, and draws the
-recorded power of each tile and SRAM evenly from the V6 cuts over it and the
-rest of the top from those over the spine. It reports the worst current per
-um of width on every strap segment and at every pad exit, and fails over 1.28
-mA/um. The model stops at M6, so it reads high on M7 over the SRAMs, whose own
-M5 and M6 grid would share the current among more straps. Its fault target
-narrows the busiest strap of the worst pad in a copy of the DEF.
+M5 to M9 straps of each net from the routed DEF, with the V5 to V8 vias between
+them, and feeds it at the bump points of the sign-off configuration. The loads
+are the recorded power, drawn as follows:
+
+- each tile evenly from the V6 cuts over it, because below them is the tile's
+  own grid;
+- each SRAM evenly from the V4 cuts on its M4 supply pins. Every pin of one
+  SRAM has the same number of cuts, so the draw is also even per pin, as for a
+  macro whose rows all draw alike;
+- the rest of the top evenly from the V4 cuts of the spine's stacks from its
+  M2 rails.
+
+It reports the worst current per um of width on every strap segment and at
+every pad exit, each against its layer's limit, and the worst M5 and M6
+segment over each SRAM and in the spine. Its fault target narrows the busiest
+strap of the worst pad in a copy of the DEF.
 
 .. table::
 
@@ -387,11 +416,48 @@ narrows the busiest strap of the worst pad in a copy of the DEF.
    over SRAMs, 35 um bumps (R16)
    ============================== ========== ========== ========== ==========
 
-Figures in mA/um, from the model on each layout. At 40 um the worst pads were
-the westmost column, over buffers 0 and 4, which feed the south half of the
-pair along M9 with no bump to their west. Denser M7 over the SRAMs eased M7
-but not the pad exit, and cost 17 ps of setup at the top, so we went to 35 um
-bumps instead. The pitch stays a multiple of the 5 um strap pitch.
+Figures in mA/um, from the model down to M7 on each layout. At 40 um the
+worst pads were the westmost column, over buffers 0 and 4, which feed the
+south half of the pair along M9 with no bump to their west. Denser M7 over the
+SRAMs eased M7 but not the pad exit, and cost 17 ps of setup at the top, so we
+went to 35 um bumps instead. The pitch stays a multiple of the 5 um strap
+pitch.
+
+Taken down to M5, the model failed R16's layout on the SRAMs' own straps,
+which then ran at 5.4 um. An SRAM draws 12.8 mA, which its V5 cuts pass up to
+M6 at 16 places along each M5 strap. With three straps a net each V5 takes
+0.27 mA on average and the M5 beside it carries half of that from each side,
+about 1.1 mA/um, already at M5's limit. The mirrored SRAMs got only two M5
+straps a net from the grid, so each V5 took 0.40 mA. The draw is not even
+either, since the V6 cuts next to an M8 strap take up to 27% more than their
+share. So the SRAM grid now has M5 and M6 at 2.7 um, which gives every M5
+strap half the length between V5 cuts and twice the neighbours. The core's M6
+straps, which crossed the whole spine band over the SRAMs, now stop at each
+SRAM's halo, so the pairs' current spreads less along M6 and the worst pad
+exit rises a little.
+
+.. table::
+
+   ============================= ====== ====== ====== ====== ====== ========
+   layout                        M5     M6     M7     M8     M9     pad exit
+   ============================= ====== ====== ====== ====== ====== ========
+   R16, SRAM M5 at 5.4 um, core  2.20   1.52   1.30   0.82   1.04   1.04
+   M6 over the SRAMs
+   SRAM M5 and M6 at 2.7 um      0.70   0.77   1.21   0.87   1.10   1.10
+   (R19)
+   limit                         1.11   1.35   1.28   1.28   1.28   1.28
+   ============================= ====== ====== ====== ====== ====== ========
+
+Figures in mA/um on the recovered top (``7_vt``) with the same recorded power.
+The worst M5 and M6 are over the mirrored SRAMs (buffers 4 to 7), and the
+spine's own M5 and M6 stay under 0.25 mA/um.
+
+The model leaves out the M4 pins and the SRAM's own grid, the spine's rails
+and V1 to V3, and the tiles' grid below their M6 pins, and it is DC only. A
+via is a node at its centre, so a short segment between two vias can lie under
+the cuts of one of them. The verdict counts such segments on every layer, and
+the report also gives the worst segment outside the landings (R19: M5 0.66,
+M7 0.96 mA/um).
 
 Vt plan
 -------

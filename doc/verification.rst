@@ -107,9 +107,10 @@ mutant at the ports, and a proof on the sequencer agrees.
 The top reaches 100% of lines and 99.6% of branches. Its benches catch 28 of 30
 mutants over all modules and 17 of 20 in control logic. Five survive, and none
 can reach the top's ports. The table also keeps a unit's issue stuck high,
-which survived earlier runs of this draw. The sign-off command now sets it
-aside by its rule for reads that no output uses, and the mutant drawn in its
-place is caught.
+which survived earlier runs of this draw. The sign-off command sets it aside
+by its rule for reads that no output uses in most runs, but counted it as a
+survivor in the closed top's run of R19 (16 of 20 in control logic, on the
+same RTL and bench), and the recovered top's run of R19 set it aside again.
 
 .. table::
 
