@@ -48,4 +48,13 @@ use ideal clocks. A record of each run is beside this page.
                                                                                                                       density 1.08 mA/um; ir 1.12%
    R17  R16's build, 1817a87   top.vt,   sign-off, top.vt      0        +15.0 ps   0          0       as R16            top.vt alone: FAIL, mutants killed (memory)
                                releases  release   top +11.1                                                             --release PASS sdm_tile, sdm_tile.vt
+   R18  c1d62d8, clean clone   all       own       as R16      0        as R16   0          n/a     as R16            stopped in sdm_tile's sign-off once the
+                                         checks                                                                       M5 model failed R16's layout; 16 own steps
+                                                                                                                      passed
+   R19  92912b1, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       159,315 um2 top,  1.1: SIGNOFF PASS at all four; 20 of 20
+                                                   top +99.2            +15.0                       25,776 top cells  steps; top.vt +11.2 ps; M5 0.70, pad exit
+                                                                                                                      1.10 mA/um; ir 1.12%; flat skew 21.0 ps
+   R20  92912b1, R19 build     all       release   as R19      0        as R19   0          0       as R19            --release PASS tile, top, tile.vt; top.vt
+                                                                                                                      FAIL: faults (views_liberty_setup could not
+                                                                                                                      run clean in the copy), 32 others passed
    ==== ====================== ========= ========= =========== ======== ======== ========== ======= ================= ============================================
