@@ -11,7 +11,7 @@ in *Taree-SDM interface*, and the floorplan and power plan that this page
 draws on are in *Taree-SDM implementation plan*.
 
 The block is signed off at both levels, before and after the Vt recovery, in
-the whole sign-off run R16 (release 1.1), whose verdicts are entered in the run table of
+the whole sign-off run R19 (release 1.1), whose verdicts are entered in the run table of
 *Runs*. The figures below name the run that made them, and the last section
 lists what has and has not been run.
 
@@ -164,9 +164,9 @@ configuration's drop model.
                     VDD where i + j is even, each within 0.5 um
    pad              16 x 16 um on the chip's pad layer above M9
    pad vias         only to the three M9 straps of the pad's own net under it
-   current a bump   4.6 mA on average, up to 12.4 mA (a VDD bump over the
+   current a bump   4.6 mA on average, up to 12.8 mA (a VDD bump over the
                     spine at x = 226.931, y = 162.945), in the strap-level
-                    model of the current-density check on R16
+                    model of the current-density check on R19
    ================ =======================================================
 
 Every pad covers three M9 straps of its own net and three of the other net. A
@@ -176,12 +176,13 @@ tolerance keeps all three of a pad's own straps under it. A standard flip-chip
 pitch of 130 um or more would give about three bumps a net on this die, far
 too few for the drop.
 
-The total on each rail is about 293 mA (204.9 mW at TT on the workload, R16).
+The total on each rail is about 293 mA (204.8 mW at TT on the workload, R19).
 In the strap-level model of the current-density check the worst pad exit
-carries 1.08 mA per um of strap, the M7 straps 1.12 mA/um and the M8 straps
-0.80 mA/um, against the plan's limit of 1.28 mA/um (*Taree-SDM implementation
-plan*, section Current density). The chip's own pad vias and bumps are not in
-that model.
+carries 1.10 mA per um of strap, the M7 straps 1.21 mA/um and the M8 straps
+0.87 mA/um, against the plan's limit of 1.28 mA/um, and the SRAMs' M5 and M6
+straps 0.70 and 0.77 mA/um, against 1.11 and 1.35 mA/um (*Taree-SDM
+implementation plan*, section Current density). The chip's own pad vias and
+bumps are not in that model.
 
 IR drop
 -------
@@ -200,14 +201,14 @@ chip team sets its own share out of what the block leaves.
    top's share                       2.4%, 16.8 mV     2.4%, 16.8 mV     implementation plan
    tile's share                      0.6%, 4.2 mV      0.6%, 4.2 mV      implementation plan
    top, built with the bump array    1.34%, 9.36 mV    1.31%, 9.15 mV    R11
-   top, 35 um bumps, 1.5 um straps   1.11%, 7.74 mV    1.12%, 7.86 mV    R16
+   top, 35 um bumps, 1.5 um straps   1.11%, 7.74 mV    1.12%, 7.86 mV    R16, R19
    tile                              0.25%, 1.76 mV    0.25%, 1.77 mV    R07
    tile, R10 layout                  0.27%, 1.88 mV    0.26%, 1.85 mV    R10
-   block, R16 top and R10 tile       1.38%, 9.62 mV    1.38%, 9.71 mV
+   block, R19 top and R10 tile       1.38%, 9.62 mV    1.38%, 9.71 mV
    left of the 3%                    1.62%, 11.38 mV   1.62%, 11.29 mV
    ================================= ================= ================= ======================
 
-The worst points of R16 are both in ``u_tile_4``, where the analysis feeds the
+The worst points of R16 and R19 are both in ``u_tile_4``, where the analysis feeds the
 tile at its pin midline. Both figures are static, at TT, with ideal supplies
 at the bumps. Each pad is modelled as source points every micron along its
 own net's three M9 straps (51 points a pad), so the pad, its vias, the bumps
@@ -245,22 +246,25 @@ come out of the margin that the block leaves.
    worst pair, flat timing (R13)                35.9 ps   18.1 ps
    worst pair, flat timing (R14)                10.6 ps   6.6 ps
    worst pair, flat timing (R16)                13.0 ps   5.7 ps
+   worst pair, flat timing (R19)                21.0 ps   17.0 ps
    the block's limit                            30 ps     30 ps
-   left for skew between the pins, R16          17.0 ps   24.3 ps
+   left for skew between the pins, R19          9.0 ps    13.0 ps
    ============================================ ========= =========
 
 On R13 two ``alphas_total`` registers sat on late leaves and the block was
 itself 5.9 ps over the limit at SS. The routed ECO now moves such registers to
 the crossing registers' leaves (see *Taree-SDM implementation plan*,
-Clocking), which leaves 17.0 ps at SS and 24.3 ps at FF for skew between the
-two pins (R16). The chip must deliver the rising edges of ``clk`` and ``cfg_clk``
+Clocking). The rebuilt top of release 1.1 leaves 9.0 ps at SS and 13.0 ps
+at FF for skew between the two pins (R19), where its first candidate left
+17.0 and 24.3 ps (R16); in R19 ``cfg_clk`` reaches the crossing registers
+15.5 ps after ``clk`` on average at SS. The chip must deliver the rising edges of ``clk`` and ``cfg_clk``
 at the two pins within that. Jitter beyond the uncertainties above is not
 covered.
 
 The port budgets count from the clock as it reaches the block's registers,
-not from the pin. On the R16 layout the mean arrival of ``clk`` at the top's
-registers and the tiles' is 508 ps at SS and 280 ps at FF, and that of
-``cfg_clk`` 481 and 273 ps (flat timing; TT was not measured there). The Liberty models carry these insertion
+not from the pin. On the R19 layout the mean arrival of ``clk`` at the top's
+registers and the tiles' is 509 ps at SS and 283 ps at FF, and that of
+``cfg_clk`` 527 and 301 ps (flat timing; TT was not measured there). The Liberty models carry these insertion
 delays from the clock pins.
 
 Resets
@@ -481,21 +485,29 @@ What has been run
    run                                    result
    ====================================== ============================================================
    whole sign-off from a clean checkout   SIGNOFF PASS at ``sdm_tile``, ``taree_sdm``,
-   (R14)                                  ``sdm_tile.vt`` and ``taree_sdm.vt``; setup at SS +34.5,
-                                          +64.8, +13.3 and +1.8 ps, hold at FF +8.0, +15.4, +8.0
-                                          and +15.4 ps
-   own checks in the same run             all 19 steps pass: floorplan, Vt mix, leakage, cells,
+   (R19)                                  ``sdm_tile.vt`` and ``taree_sdm.vt``; setup at SS +34.5,
+                                          +99.2, +11.2 and +11.2 ps, hold at FF +8.0, +15.0, +8.0
+                                          and +15.0 ps
+   own checks in the same run             all 20 steps pass: floorplan, Vt mix, leakage, cells,
                                           scan shift of all 17 chains, four-state, flat timing and
                                           port skew of the closed and recovered netlists (crossing
-                                          skew 10.6 ps at SS), equivalence, views and their checks
-   other DRC windows and mutants          ``--seed 11`` and ``--seed 12`` at the tile (R13 layout),
-                                          ``--seed 11`` at the top (layout of commit 3f9aa65): no
-                                          DRC violation; the mutants' survivors are caught by added
-                                          tests or argued in the verification overview
+                                          skew 21.0 ps at SS), current density, equivalence, views
+                                          and their checks
+   release runs (R20)                     ``--release`` SIGNOFF PASS at ``sdm_tile``, ``sdm_tile.vt``
+                                          and ``taree_sdm``; at ``taree_sdm.vt`` SIGNOFF FAIL
+                                          on one fault entry (the release-only
+                                          Liberty view fault could not run in
+                                          sign-off's copy); its other 32 checks
+                                          passed
+   other DRC windows                      eight ``--seed`` draws of the top on the R19 layout and
+                                          three of the tile (R16 record): no violation; the top's
+                                          windows cover 71.5% of its die, the tile's 78.8%
    ====================================== ============================================================
 
-The verdicts of ``signoff run --release`` on each level are recorded in
-*Runs*.
+The fault targets of the own checks are ``[[fault]]`` entries of the
+configurations, so every sign-off run above planted them and saw each fail;
+the two view faults that only ``--release`` plants ran in R20, where the
+Liberty one could not run its clean command (see *Runs*, R20).
 
 Not run, or open:
 
@@ -503,9 +515,9 @@ Not run, or open:
 - LVS with devices. ASAP7 has no LVS deck, so sign-off traces the GDS's metal
   and vias to the cells' pins and extracts no device.
 - Dynamic drop. The drop figures are static only.
-- The two current-density items of the pad exits on the M8 and M9 straps and
-  of the M7 straps over the SRAMs, which stay open.
+- Current density below the V4 cuts (the SRAMs' M4 pins and own grid, the
+  spine's rails and V1 to V3) and in the tiles' grid, and any dynamic or
+  via current limit. The strap model of the current-density check covers M5
+  to M9.
 - A shift-mode Liberty model, a check of the tile's TT model, and at-speed
   capture timing.
-- The fault targets of the view checks (``make check-views-fault``), which
-  have no recorded run on these views.
