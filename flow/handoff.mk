@@ -50,6 +50,12 @@ build/$(TOP)/handoff_scandef.inputs: build/$(TILE)/scan_chains.json build/$(TOP)
     flow/common/handoff_scandef.py FORCE
 	$(call stamp,$(HANDOFF_STAGE))
 
+# With HANDOFF_AS_BUILT=1 the views have no rules: a check then reads them
+# as they are, and stops on a missing one. Sign-off's copy of a large project
+# holds the views that a check reads but not the databases that they are
+# written from, and make would otherwise rebuild those from synthesis.
+ifneq ($(HANDOFF_AS_BUILT),1)
+
 # parasitics at each corner, and the top's timing models
 # The parasitics are those that sign-off extracts, the same at every corner,
 # since ASAP7's rules hold one model. The level above still gets a file a corner.
@@ -105,6 +111,8 @@ $(HANDOFF_DIR)/$(TOP).scandef: build/$(TOP)/handoff_scandef.inputs
 	$(call handoff_scandef,--top build/$(TOP)/scan_chains.json)
 $(HANDOFF_DIR)/$(TOP)_flat.scandef: build/$(TOP)/handoff_scandef.inputs
 	$(call handoff_scandef,--top build/$(TOP)/scan_chains.json --flat)
+
+endif
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 	{ echo '# Hand-off views of $(TOP) at $(HANDOFF_STAGE), tile views from $(HANDOFF_TILE_VIEWS),'; \

@@ -48,11 +48,13 @@ command = "make -o build/handoff/taree_sdm.lef -o build/handoff/taree_sdm.gds -o
 says = "FAIL pin s_axis_seg_tvalid: M5 rectangle"
 needs = ["build/handoff/taree_sdm.gds", "build/sdm_tile/7_vt.gds"]
 
-# Liberty against flat timing: 10 ps more setup on s_axis_seg_tvalid at SS
+# Liberty against flat timing: 10 ps more setup on s_axis_seg_tvalid at SS.
+# The views are read as built (HANDOFF_AS_BUILT=1), since the copy lacks the
+# databases that make would walk back to from them.
 [[fault]]
 name = "views_liberty_setup"
 build = "mkdir -p build/handoff_checks/liberty/fault && python3 checks/liberty_check.py plant build/handoff/taree_sdm_SS.lib s_axis_seg_tvalid setup_rising 10 build/handoff_checks/liberty/fault/taree_sdm_SS.lib && cp build/handoff_checks/liberty/fault/taree_sdm_SS.lib build/handoff/taree_sdm_SS.lib"
-command = "make -o build/handoff/taree_sdm_SS.lib -o build/handoff/taree_sdm_FF.lib -o build/sdm_tile/6_final.odb -o build/sdm_tile/6_final.def -o build/taree_sdm/handoff_model.inputs -o build/handoff/taree_sdm.v -o build/handoff/sdm_tile.v -o build/handoff/taree_sdm_SS.spef -o build/handoff/taree_sdm_FF.spef -o build/handoff/sdm_tile_SS.spef -o build/handoff/sdm_tile_FF.spef -o build/handoff/sdm_tile_SS.lib -o build/handoff/sdm_tile_FF.lib check-views-liberty"
+command = "make HANDOFF_AS_BUILT=1 check-views-liberty"
 says = "FAIL s_axis_seg_tvalid setup clk:"
 needs = ["build/handoff/taree_sdm.v", "build/handoff/sdm_tile.v", "build/handoff/taree_sdm_SS.spef", "build/handoff/taree_sdm_FF.spef", "build/handoff/sdm_tile_SS.spef", "build/handoff/sdm_tile_FF.spef"]
 release = true
