@@ -161,9 +161,10 @@ but the copy also lacks the tile's own closed views and stage databases, so
 make rebuilt the tile from synthesis in the copy and stopped where
 ``6_final.odb`` was missing. The entry's ``needs`` must list what the Liberty
 check reads, or its command must hold every stage before the check as built.
-It was written and seen to fail by hand in a full copy of the build in the
-last session, and this is its first release run. Not mended in this session,
-so ``taree_sdm.vt`` has no ``--release`` pass on the 1.1 layout.
+It had been seen to fail by hand only in a full copy of the build, and R20
+was its first release run. Mended in commit bd1024f, after which
+``taree_sdm.vt`` passed ``--release`` on R19's build (run R21; see
+``runs/R21-release-1.1-close.rst``).
 
 DRC windows on the R19 layout
 -----------------------------
@@ -200,14 +201,16 @@ same tile layout). Four further draws did not count: the first starts of
 seeds 25 and 26 and the draw of seed 28 were stopped by the memory guard
 beside the sign-off runs, and those of seeds 32 and 33 ended when the disk
 filled (below). Draws of seeds 22 and 23 on R16's layout were stopped when
-that layout was superseded.
+that layout was superseded. Three further draws (seeds 35, 36 and 38, in the
+R21 record) took the top to 79.3%.
 
 Not run, or open
 ----------------
 
 - The top's DRC windows cover 71.5% of its die (nine draws on the R19
   layout, no violation), against the three quarters that the release asks
-  for (``signoff/pending``).
+  for (``signoff/pending``). Three later draws took it to 79.3%
+  (``runs/R21-release-1.1-close.rst``).
 - The skew between ``clk`` and ``cfg_clk`` at the crossing registers rose to
   21.0 ps at SS and 17.0 ps at FF on the rebuilt top, which leaves the chip
   9.0 and 13.0 ps for skew between the two pins (R16: 17.0 and 24.3 ps). The

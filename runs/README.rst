@@ -57,4 +57,13 @@ use ideal clocks. A record of each run is beside this page.
    R20  92912b1, R19 build     all       release   as R19      0        as R19   0          0       as R19            --release PASS tile, top, tile.vt; top.vt
                                                                                                                       FAIL: faults (views_liberty_setup could not
                                                                                                                       run clean in the copy), 32 others passed
+   R21  bd1024f, R19 build     top.vt    release   as R19      0        as R19   0          0       as R19            --release SIGNOFF PASS, 33 checks; faults 10 of
+                                                                                                                      10 with the mended Liberty view entry
+   R22  bd1024f, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       as R19 (DEFs      SIGNOFF PASS at all four; 20 of 20 steps;
+                                                   top +99.2            +15.0                       byte-identical)   figures and record equal R19's
    ==== ====================== ========= ========= =========== ======== ======== ========== ======= ================= ============================================
+
+DRC windows checked in all on the 1.1 layouts, each window once or more: the
+top 1,283 of 1,617 (79.3%, the default draw of R19 and eleven ``--seed``
+draws, records R19 and R21), the tile 78.8% (four draws, record R16, same
+tile layout). No drawn window had a violation.
