@@ -485,29 +485,28 @@ What has been run
    run                                    result
    ====================================== ============================================================
    whole sign-off from a clean checkout   SIGNOFF PASS at ``sdm_tile``, ``taree_sdm``,
-   (R19)                                  ``sdm_tile.vt`` and ``taree_sdm.vt``; setup at SS +34.5,
+   (R19 at 92912b1, R22 at bd1024f)       ``sdm_tile.vt`` and ``taree_sdm.vt``; setup at SS +34.5,
                                           +99.2, +11.2 and +11.2 ps, hold at FF +8.0, +15.0, +8.0
-                                          and +15.0 ps
-   own checks in the same run             all 20 steps pass: floorplan, Vt mix, leakage, cells,
+                                          and +15.0 ps; R22 rebuilt R19's layouts byte for byte
+   own checks in the same runs            all 20 steps pass: floorplan, Vt mix, leakage, cells,
                                           scan shift of all 17 chains, four-state, flat timing and
                                           port skew of the closed and recovered netlists (crossing
                                           skew 21.0 ps at SS), current density, equivalence, views
                                           and their checks
-   release runs (R20)                     ``--release`` SIGNOFF PASS at ``sdm_tile``, ``sdm_tile.vt``
-                                          and ``taree_sdm``; at ``taree_sdm.vt`` SIGNOFF FAIL
-                                          on one fault entry (the release-only
-                                          Liberty view fault could not run in
-                                          sign-off's copy); its other 32 checks
-                                          passed
-   other DRC windows                      eight ``--seed`` draws of the top on the R19 layout and
-                                          three of the tile (R16 record): no violation; the top's
-                                          windows cover 71.5% of its die, the tile's 78.8%
+   release runs (R20, R21)                ``--release`` SIGNOFF PASS at ``sdm_tile``, ``sdm_tile.vt``
+                                          and ``taree_sdm`` (R20), and at ``taree_sdm.vt`` (R21,
+                                          after the Liberty view fault entry was mended; R20 had
+                                          failed on that entry alone)
+   other DRC windows                      eleven ``--seed`` draws of the top on the R19 layout and
+                                          three of the tile (R16 record): no violation; with the
+                                          default draws, the top's windows cover 79.3% of its die,
+                                          the tile's 78.8%
    ====================================== ============================================================
 
 The fault targets of the own checks are ``[[fault]]`` entries of the
 configurations, so every sign-off run above planted them and saw each fail;
-the two view faults that only ``--release`` plants ran in R20, where the
-Liberty one could not run its clean command (see *Runs*, R20).
+the two view faults that only ``--release`` plants ran in R20 and R21, and
+each failed on its bad input in R21 (see *Runs*, R20 and R21).
 
 Not run, or open:
 
