@@ -1,5 +1,5 @@
-R21 and R22: the recovered top's release run, and a whole run at the fix
-========================================================================
+R21 to R23: the recovered top's release run, a whole run at the fix, and its release runs
+=========================================================================================
 
 R20 left ``taree_sdm.vt`` without a ``--release`` pass: the release-only fault
 entry ``views_liberty_setup`` could not run its clean command in sign-off's
@@ -98,6 +98,21 @@ recovered tile's sign-off, though its input stamp is unchanged. The outputs
 are the same (the DEF compared equal before and after the rerun), so no later
 stage is redone, but the cause was not traced.
 
+R23: release runs on R22's own build
+------------------------------------
+
+``signoff run --release -j 14`` in R22's clone (commit bd1024f) and build, one
+at a time, with nothing beside them:
+
+.. code-block:: text
+
+   SIGNOFF PASS taree_sdm.vt: 33 passed; not applicable: antenna          2,907 s, faults 10 of 10
+   SIGNOFF PASS sdm_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels     302 s
+   SIGNOFF PASS sdm_tile.vt: 30 passed; not applicable: macros, antenna, rebuilt, levels          315 s
+
+``taree_sdm``'s release run was not repeated on this build, for lack of time
+before the work had to land; its pass is R20's, on R19's build.
+
 DRC windows
 -----------
 
@@ -135,8 +150,9 @@ Not run, or open
   views' sources with ``-o``, the form that failed for the Liberty entry. It
   passed in R20 and R21; why make's walk back stopped in time there was not
   traced.
-- No ``--release`` run was made on R22's own build; R20's and R21's were on
-  R19's, which R22 reproduced byte for byte in its layouts and views.
+- ``taree_sdm`` has no ``--release`` run on R22's own build; its pass is
+  R20's, on R19's build, which R22 reproduced byte for byte in its layouts
+  and views. The other three passed on R22's build (R23).
 - The cause of the tile's second ``6_final`` run in ``make signoff`` (above)
   was not traced.
 - The items that the R19 record lists as open, other than the DRC windows,

@@ -61,6 +61,9 @@ use ideal clocks. A record of each run is beside this page.
                                                                                                                       10 with the mended Liberty view entry
    R22  bd1024f, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       as R19 (DEFs      SIGNOFF PASS at all four; 20 of 20 steps;
                                                    top +99.2            +15.0                       byte-identical)   figures and record equal R19's
+   R23  bd1024f, R22 build     tile,     release   as R19      0        as R19   0          0       as R19            --release SIGNOFF PASS at taree_sdm.vt,
+                               tile.vt,                                                                               sdm_tile and sdm_tile.vt on R22's own build;
+                               top.vt                                                                                 taree_sdm not run there
    ==== ====================== ========= ========= =========== ======== ======== ========== ======= ================= ============================================
 
 DRC windows checked in all on the 1.1 layouts, each window once or more: the
