@@ -109,8 +109,9 @@ mutants over all modules and 17 of 20 in control logic. Five survive, and none
 can reach the top's ports. The table also keeps a unit's issue stuck high,
 which survived earlier runs of this draw. The sign-off command sets it aside
 by its rule for reads that no output uses in most runs, but counted it as a
-survivor in the closed top's run of R19 (16 of 20 in control logic, on the
-same RTL and bench), and the recovered top's run of R19 set it aside again.
+survivor in the closed top's runs of R19 and R22 (16 of 20 in control logic,
+on the same RTL and bench), and the recovered top's runs of R19 and R22 set
+it aside again.
 
 .. table::
 
