@@ -105,7 +105,11 @@ report_clock_latency -digits 1 >> $build_dir/5_1_clock_skew.rpt
 
 # repair in both modes at SS and FF
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+if {[info exists hold_from_routes] && $hold_from_routes} {
+    repair_timing -setup -setup_margin $setup_margin
+} else {
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
+}
 detailed_placement
 estimate_parasitics -placement
 

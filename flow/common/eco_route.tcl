@@ -37,7 +37,8 @@ source flow/$block_name/eco_route.tcl
 while {[llength [failing]] && $rounds < 2} {
     puts "eco: round [incr rounds] for [join [failing] {, }]"
     repair_design
-    repair_timing -setup_margin [expr {$setup_margin / 2}] -hold_margin $routed_hold_margin
+    repair_timing -setup_margin [expr {$setup_margin / 2}] -hold_margin $routed_hold_margin \
+        {*}$hold_repair_options
 }
 detailed_placement
 global_route -end_incremental

@@ -20,7 +20,7 @@ report_checks -path_delay max -scenes func_SS -group_path_count 10 -fields {slew
 # repair on the routes
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_2_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing

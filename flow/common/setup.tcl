@@ -13,6 +13,9 @@ if {[info exists ::env(LAYOUT_THREADS)]} {
 }
 set_thread_count $threads
 
+# Options of the hold repair that only the team's router takes come from its
+# hook (see layout_hook); elsewhere the repair runs with OpenROAD's own.
+set hold_repair_options {}
 source flow/$block_name/setup.tcl
 if {[info exists ::env(FUNC_SDC)]} {
     set func_sdc $::env(FUNC_SDC)

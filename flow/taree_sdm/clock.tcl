@@ -6,7 +6,8 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 # The tree builder would put the SRAMs on a macro tree of their own, far
 # ahead of their registers. They come off before the tree is built and go
 # back on their write register's branch about 60 ps early, which covers the
-# SRAM's 50 ps input hold at FF.
+# SRAM's 50 ps input hold at FF: on the tree's own nets, or, with
+# sram_clock_buffers set, through a clock buffer of their own.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
@@ -42,25 +43,91 @@ dict for {sram net} $sram_clocks {
 }
 follow_tree
 estimate_parasitics -placement
-dict for {sram net} $sram_clocks {
-    set pin [$sram findITerm clk]
-    set tap [$pin getNet]
-    set best [list [expr {abs([sram_lead $sram] - 60)}] $tap]
-    for {set level 0} {$level < 3} {incr level} {
-        set tap [tree_parent $tap]
-        if {$tap eq ""} break
-        $pin disconnect
-        $pin connect $tap
-        estimate_parasitics -placement
-        if {abs([sram_lead $sram] - 60) < [lindex $best 0]} {
-            set best [list [expr {abs([sram_lead $sram] - 60)}] $tap]
+if {!$sram_clock_buffers} {
+    dict for {sram net} $sram_clocks {
+        set pin [$sram findITerm clk]
+        set tap [$pin getNet]
+        set best [list [expr {abs([sram_lead $sram] - 60)}] $tap]
+        for {set level 0} {$level < 3} {incr level} {
+            set tap [tree_parent $tap]
+            if {$tap eq ""} break
+            $pin disconnect
+            $pin connect $tap
+            estimate_parasitics -placement
+            if {abs([sram_lead $sram] - 60) < [lindex $best 0]} {
+                set best [list [expr {abs([sram_lead $sram] - 60)}] $tap]
+            }
         }
+        $pin disconnect
+        $pin connect [lindex $best 1]
+        estimate_parasitics -placement
+        puts [format "clock: %s on %s, %.1f ps ahead of its write register" \
+            [$sram getName] [[$pin getNet] getName] [sram_lead $sram]]
     }
-    $pin disconnect
-    $pin connect [lindex $best 1]
-    estimate_parasitics -placement
-    puts [format "clock: %s on %s, %.1f ps ahead of its write register" \
-        [$sram getName] [[$pin getNet] getName] [sram_lead $sram]]
+} else {
+    # The lead over one register said little: the registers behind an SRAM's
+    # 138 inputs hang on several leaves whose arrivals spread by 30 to 80 ps, so the
+    # SRAM's inputs still missed hold at FF and took about 1,600 hold cells
+    # (run R22). Instead each SRAM gets a clock buffer of its own beside its
+    # clock pin, fed from the lowest of the leaf net and the four above it
+    # where its inputs keep the hold margin at FF without hold cells, as long
+    # as they keep the setup margin at SS and the pin's slew stays under 45 ps;
+    # where none does, from the one with the most hold slack. The buffer keeps
+    # the SRAM's pin and its wire off the upper nets, whose load would move the
+    # registers below them.
+    proc sram_slack {sram kind scene} {
+        set pins [get_pins -of_objects [get_cells [$sram getName]] -filter "direction==input"]
+        set worst 1e9
+        foreach path [find_timing_paths -to $pins -path_delay $kind -scenes $scene -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+        return $worst
+    }
+    set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
+    set added 0
+    dict for {sram net} $sram_clocks {
+        set pin [$sram findITerm clk]
+        set tap [$pin getNet]
+        set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$added]
+        set own [odb::dbNet_create $block sram_clock_net_$added]
+        incr added
+        $own setSigType CLOCK
+        lassign [$pin getAvgXY] found x y
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm Y] connect $own
+        $pin disconnect
+        $pin connect $own
+        set best {}
+        for {set level 0} {$level <= 4} {incr level} {
+            if {$level} {
+                set tap [tree_parent $tap]
+                if {$tap eq ""} break
+            }
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $tap
+            estimate_parasitics -placement
+            set hold [sram_slack $sram min func_FF]
+            set setup [sram_slack $sram max func_SS]
+            set slew [get_property [get_pins "[$sram getName]/clk"] slew_max]
+            puts [format "clock: %s from %s: hold %.1f ps at FF, setup %.1f ps at SS, slew %.1f ps" \
+                [$sram getName] [$tap getName] $hold $setup $slew]
+            if {$setup < $setup_margin || $slew >= 45} continue
+            if {![llength $best] || $hold > [lindex $best 0]} {
+                set best [list $hold $tap]
+            }
+            if {$hold >= $hold_margin} break
+        }
+        if {![llength $best]} {
+            error "clock: no tap for [$sram getName] keeps its setup margin and slew"
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $best 1]
+        estimate_parasitics -placement
+        puts [format "clock: %s from %s through %s, hold %.1f ps at FF, %.1f ps ahead of its write register" \
+            [$sram getName] [[lindex $best 1] getName] [$buffer getName] [sram_slack $sram min func_FF] \
+            [sram_lead $sram]]
+    }
 }
 
 # cfg_clk trunk
