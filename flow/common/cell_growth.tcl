@@ -43,7 +43,7 @@ if {$previous ne ""} {
 set name_kinds {
     {^hold\d+$}                                           hold
     {^(clkbuf|clkload)}                                   {clock tree}
-    {^(cfg_clk_trunk|clock_port_buffer|clock_eco_buffer)_\d+$} {clock fixes}
+    {^(cfg_clk_trunk|clock_port_buffer|clock_eco_buffer|sram_clock_buffer)_\d+$} {clock fixes}
     {^(input|output)\d+$}                                 {port buffers}
     {^(max_length|load_slew|max_cap|max_slew|max_fanout|wire)\d+$} {wire repair}
     {^(remap|clone|split)\d+$}                            {timing repair}

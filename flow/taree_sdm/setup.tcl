@@ -55,9 +55,9 @@ set hold_margin 10
 # Release 1.1 (run R22) was built with these three at 1, 0 and 0: hold repaired
 # from the clock-tree stage on, on placement estimates, with the router's own
 # padding of ends that already meet the margin, and the SRAMs' clock pins on
-# the tree's nets. Run R24 tried the other values, which take the top's hold
-# cells from 3,544 to 1,081 (see its record); they wait for the next release,
-# since they change the layout that 1.1 was signed off and sampled on.
+# the tree's nets. Run R25 (record R24) tried the others, which take the top's
+# hold cells from 3,544 to 1,081; they wait for the next release, since they
+# change the layout that 1.1 was signed off and sampled on.
 set hold_padding 1
 set hold_from_routes 0
 set sram_clock_buffers 0
