@@ -99,6 +99,16 @@ at FF (the read path and input setup have several hundred picoseconds to
 spare). A strip of about 10 um on each buffer's pin side is kept for the hold
 cells that remain.
 
+Release 1.1 aims each tap against one write register at SS, by placement
+estimates. The 128 registers behind an SRAM's data pins hang on several leaves
+whose arrivals spread by up to 65 ps, so against all of them the SRAMs lead by
+only -2.8 to 47.8 ps at FF once routed, and their ``wd_in`` pins took 1,613 of
+the top's 3,544 hold cells (R22). The layout settings ``sram_clock_buffers``,
+``hold_from_routes`` and ``hold_padding``, off in 1.1, give each SRAM a clock
+buffer of its own fed from the net where all its inputs keep the hold margin
+at FF, and repair hold on global routes without padding ends that already
+meet it: 1,081 hold cells in run R25. They wait for the next release.
+
 Registers on port paths must stay within 5% of the period (47 ps) of their
 mean clock arrival. The clock stage gives a register more than 20 ps late a
 clock buffer of its own, fed from higher in the tree. Placement estimates put

@@ -493,11 +493,12 @@ What has been run
                                           port skew of the closed and recovered netlists (crossing
                                           skew 21.0 ps at SS), current density, equivalence, views
                                           and their checks
-   release runs (R20, R21, R23)           ``--release`` SIGNOFF PASS at ``sdm_tile``, ``sdm_tile.vt``
+   release runs (R20, R21, R23, R24)      ``--release`` SIGNOFF PASS at ``sdm_tile``, ``sdm_tile.vt``
                                           and ``taree_sdm`` (R20), and at ``taree_sdm.vt`` (R21,
                                           after the Liberty view fault entry was mended; R20 had
                                           failed on that entry alone); on R22's own build at
                                           ``taree_sdm.vt``, ``sdm_tile`` and ``sdm_tile.vt`` (R23)
+                                          and ``taree_sdm`` (R24)
    other DRC windows                      eleven ``--seed`` draws of the top on the R19 layout and
                                           three of the tile (R16 record): no violation; with the
                                           default draws, the top's windows cover 79.3% of its die,

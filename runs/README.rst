@@ -64,6 +64,11 @@ use ideal clocks. A record of each run is beside this page.
    R23  bd1024f, R22 build     tile,     release   as R19      0        as R19   0          0       as R19            --release SIGNOFF PASS at taree_sdm.vt,
                                tile.vt,                                                                               sdm_tile and sdm_tile.vt on R22's own build;
                                top.vt                                                                                 taree_sdm not run there
+   R24  bd1024f, R22 build     top       release   as R19      0        as R19   0          0       as R19            --release SIGNOFF PASS, 32 checks; faults 7 of 7
+   R25  37d5161, settings      top       route,    +67.7       0        +10.1    0          0       23,165 top        five hold trials, the fifth shown: own SRAM
+        changed in a copy                slack     sign-off             sign-off                    cells, +38.1%     clock buffers, hold from global routes, no
+                                                   +72.0                +8.3                                          padding; 1,081 hold cells (R22 3,544); not
+                                                                                                                      in release 1.1; record R24
    ==== ====================== ========= ========= =========== ======== ======== ========== ======= ================= ============================================
 
 DRC windows checked in all on the 1.1 layouts, each window once or more: the
