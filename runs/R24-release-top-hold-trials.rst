@@ -1,5 +1,5 @@
-R24 and R25: the closed top's release run on R22's build, and trials on the top's hold cells
-============================================================================================
+R24 to R26: the closed top's release run, trials on the top's hold cells, and a whole run
+========================================================================================
 
 Release 1.1 left two rows in ``signoff/pending``: ``taree_sdm`` had no
 ``--release`` run on the build of the final whole run (R22), and the routed
@@ -7,14 +7,15 @@ top kept 3,544 hold cells where ``make report-cell-growth`` estimated 1,612
 as needed. R24 is that release run. R25 is five trials on the top's hold
 repair and SRAM clock taps, judged by the flow's routed reports, the growth
 report, the flat timing and port skew checks, and by sign-off's ``slack`` and
-``electrical`` groups on the best of them.
+``electrical`` groups on the best of them. R26 is a whole run at the commit
+that adds the trials' settings, off.
 
 R24: ``taree_sdm --release`` on R22's build
 -------------------------------------------
 
 ``signoff run signoff/taree_sdm.toml --release -j 14`` in R22's clone (commit
-bd1024f) and build (3,340 s). R25's layout runs (four to eight threads, one
-at a time, about 3 GB each) ran beside it:
+bd1024f) and build (3,340 s). R25's layout runs and flat timing checks (four
+to eight threads, one at a time, 2 to 7 GB each) ran beside it:
 
 .. code-block:: text
 
@@ -108,7 +109,7 @@ moved 7 crossing registers, as in R22. In trial 5 the SRAMs' ``wd_in`` take
 the report estimates 759 as needed. Its setup figure fell because hold cells
 for ``s_axis_seg_tdata`` now sit after the loader's multiplexer, on the
 ``s_axis_seg_tvalid`` path too (``u_loader.in_data[123]``: three cells,
-about 123 ps at SS).
+about 126 ps at SS).
 
 Trial 5, checked further in the same worktree:
 
@@ -150,3 +151,27 @@ current-density check and ``--release``. Its flow hold margin is met at
 +10.1 ps, and sign-off read +8.3 ps; the flow keeps 10 ps because sign-off
 has read hold below the flow before (the note on ``routed_hold_margin`` in
 the top's layout settings).
+
+R26: whole run at the commit that adds the settings
+---------------------------------------------------
+
+The commits of R25 touch the flow's common scripts, the top's layout
+settings and the router's hook, with the settings off. ``make signoff
+RECORD=--record SIGNOFF_CORES=12`` on a fresh clone of commit b6fd14b with an
+empty ``build/`` (7,593 s), with nothing else running:
+
+.. code-block:: text
+
+   SIGNOFF PASS sdm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+   SIGNOFF PASS taree_sdm: 31 passed; not applicable: frozen, antenna, record
+   SIGNOFF PASS sdm_tile.vt: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+   SIGNOFF PASS taree_sdm.vt: 32 passed; not applicable: antenna, record
+   20 passed, 0 failed
+
+The final and recovered DEFs of both levels, the final netlists, the hand-off
+netlist and the tile's SS Liberty view equal R22's byte for byte, every
+sign-off run's figures line equals R22's, and the record it wrote equals the
+committed ``runs/signoff.csv``. The faults planted at each configuration (5,
+7, 7 and 8 entries, the release-only ones left out) all failed as they
+should. The release runs of R20, R21, R23 and R24 therefore stand for what a
+clean checkout of b6fd14b builds.

@@ -69,6 +69,8 @@ use ideal clocks. A record of each run is beside this page.
         changed in a copy                slack     sign-off             sign-off                    cells, +38.1%     clock buffers, hold from global routes, no
                                                    +72.0                +8.3                                          padding; 1,081 hold cells (R22 3,544); not
                                                                                                                       in release 1.1; record R24
+   R26  b6fd14b, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       as R22 (DEFs      SIGNOFF PASS at all four; 20 of 20 steps;
+                                                   top +99.2            +15.0                       byte-identical)   hold settings off; figures, record as R22
    ==== ====================== ========= ========= =========== ======== ======== ========== ======= ================= ============================================
 
 DRC windows checked in all on the 1.1 layouts, each window once or more: the
