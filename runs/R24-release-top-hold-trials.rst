@@ -1,5 +1,5 @@
 R24 to R26: the closed top's release run, trials on the top's hold cells, and a whole run
-========================================================================================
+=========================================================================================
 
 Release 1.1 left two rows in ``signoff/pending``: ``taree_sdm`` had no
 ``--release`` run on the build of the final whole run (R22), and the routed
