@@ -1,7 +1,10 @@
 // AXI4-Lite slave on cfg_clk. It takes one access at a time, passes it to the
 // core registers on a request and acknowledge pair, and answers with what the
 // core returns. The ready signals are registered, so each rises for one cycle in
-// answer to valid. A core reset cuts an access short with SLVERR.
+// answer to valid. An access is taken only at its handshake edge, where its
+// valids and readys are all high; one whose valids have dropped by then (a
+// master in reset) is dropped with no effect. A core reset cuts an access short
+// with SLVERR.
 module sdm_axil_slave (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
@@ -84,16 +87,24 @@ module sdm_axil_slave (
         TAKE_WRITE: begin
           s_axil_awready <= 1'b0;
           s_axil_wready <= 1'b0;
-          request <= 1'b1;
-          request_write <= 1'b1;
-          state <= WAIT_CORE;
+          if (s_axil_awvalid && s_axil_wvalid) begin
+            request <= 1'b1;
+            request_write <= 1'b1;
+            state <= WAIT_CORE;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         TAKE_READ: begin
           s_axil_arready <= 1'b0;
-          request <= 1'b1;
-          request_write <= 1'b0;
-          state <= WAIT_CORE;
+          if (s_axil_arvalid) begin
+            request <= 1'b1;
+            request_write <= 1'b0;
+            state <= WAIT_CORE;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         WAIT_CORE: begin
@@ -125,13 +136,13 @@ module sdm_axil_slave (
     end
   end
 
-  // access payload, held while the request is up
+  // access payload, captured at the handshake edge and held while the request is up
   always_ff @(posedge cfg_clk) begin
-    if (state == TAKE_WRITE) begin
+    if (state == TAKE_WRITE && s_axil_awvalid && s_axil_wvalid) begin
       request_address <= s_axil_awaddr[11:2];
       request_data <= s_axil_wdata;
       request_strobe <= s_axil_wstrb;
-    end else if (state == TAKE_READ) begin
+    end else if (state == TAKE_READ && s_axil_arvalid) begin
       request_address <= s_axil_araddr[11:2];
     end
   end
