@@ -131,11 +131,13 @@ AXI4-Lite
 ---------
 
 The slave runs on ``cfg_clk``, with 12-bit byte addresses and 32-bit data.
-Address bits 1:0 are ignored. It serves one access at a time. A write is taken
-when ``AWVALID`` and ``WVALID`` are both high, and ``AWREADY`` and ``WREADY``
-rise together for that one cycle. When a write and a read are both waiting at
-an idle slave, the write is served first, so the read returns the written
-value. ``WSTRB`` selects the bytes written. Bytes whose strobe is low keep
+Address bits 1:0 are ignored. It serves one access at a time. ``AWREADY`` and
+``WREADY`` rise together for one cycle in answer to ``AWVALID`` and ``WVALID``
+both high, and ``ARREADY`` for one cycle in answer to ``ARVALID``. A write is
+taken at the ``cfg_clk`` edge at which ``AWVALID``, ``WVALID``, ``AWREADY`` and
+``WREADY`` are all high, and a read at the edge at which ``ARVALID`` and
+``ARREADY`` are both high. When a write and a read are both waiting at an idle
+slave, the write is served first, so the read returns the written value. ``WSTRB`` selects the bytes written. Bytes whose strobe is low keep
 their value.
 
 The registers live in the core domain, which only ``rst_n`` resets. Every
@@ -205,9 +207,12 @@ Resets
                          ``ARREADY`` low while the core is in   ``BVALID`` and ``RVALID`` low. A response
                          reset. An access taken before the      not yet given is lost. A write whose
                          reset and not yet answered is          request reached the core still completes
-                         answered with SLVERR (read data 0).    there (width and scale together). After
-                         Registers return to their reset        the reset the slave takes no new access
-                         values.                                until the core has finished the old one.
+                         answered with SLVERR (read data 0).    there (width and scale together). An
+                         Registers return to their reset        access withdrawn by the master's reset
+                         values.                                before its handshake has no effect.
+                                                                After the reset the slave takes no new
+                                                                access until the core has finished the
+                                                                old one.
    ===================== ====================================== ==========================================
 
 Both resets together clear the whole block.
