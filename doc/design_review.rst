@@ -62,7 +62,7 @@ sign-off command at its level, and every ``make`` target part of
        the next frame changed up to 32,000 queued pixels of the current one.
      - medium
      - The loader binds the scale when it accepts the header and stores it in
-       the slot. A width applies to lists accepted after its write response.
+       the slot. A width applies to lists accepted after its write response's handshake.
      - top testbench run ``registers``: a width written while bins of its layer are queued, old and new bins against the model
    * - 6
      - A core reset could not clear flops behind clock gates held shut by the

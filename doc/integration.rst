@@ -284,8 +284,7 @@ assertion and for release alike.
    ``rst_n``       16 ``clk`` cycles     resets the core domain, registers included.
                                          ``s_axis_seg_tready`` and ``m_axis_alpha_tvalid``
                                          go low from the third cycle of the reset, and
-                                         lists and pixels in flight are lost. An AXI4-Lite
-                                         access taken and not answered gets SLVERR.
+                                         lists and pixels in flight are lost.
    ``cfg_rst_n``   8 ``cfg_clk`` cycles  resets the AXI4-Lite slave's handshake state. Its
                                          ready and valid outputs go low from the fourth
                                          ``cfg_clk`` edge, and a response not yet given
@@ -304,6 +303,32 @@ rises, the ready signals rise within 4 ``cfg_clk`` cycles, once any old
 access has finished in the core. An access presented in the first cycle after
 a reset is served normally, and the master holds it until it is taken. The
 full port-by-port behaviour is in *Taree-SDM interface*, section Resets.
+
+Latency
+-------
+
+The requirements bound the latency from the segment-buffer read to the alpha
+at the block's boundary at 34 ``clk`` cycles, 35 for a long bin, and the
+mixer's alignment FIFO is sized to that bound. The block meets it only when
+counted from the header's read, the last of a bin's nine buffer reads. Counted
+from the burst's first read it is 38 (39), four cycles over the bound, and
+this is a miss.
+
+.. table:: Cycles to a bin's first alpha
+
+   ==================================================== ========= ========
+   from                                                 short bin long bin
+   ==================================================== ========= ========
+   the burst's first buffer read (word 8)               38        39
+   the header's buffer read                             30        31
+   last beat's handshake, column 0 (tiles 0 and 4)      53        54
+   last beat's handshake, column 1 (tiles 1 and 5)      54        55
+   last beat's handshake, column 2 (tiles 2 and 6)      55        56
+   last beat's handshake, column 3 (tiles 3 and 7)      56        57
+   ==================================================== ========= ========
+
+Only the port figures can be seen at the ports. *Taree-SDM interface*, section
+Latency at the ports, defines the idle tile that they hold for.
 
 Port budgets
 ------------

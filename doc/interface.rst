@@ -52,9 +52,14 @@ Segment stream
 The loader accepts a beat when ``s_axis_seg_tvalid`` and ``s_axis_seg_tready``
 are both high at a rising edge of ``clk``. ``tready`` comes from a register. It
 is low while the core is in reset, while the next list's target slot is not
-free, while no tile is enabled, while the target buffer is reserved for a read
-burst, and in the cycle after each ``tlast`` beat, when the loader closes the
-list. The host holds a beat stable until it is taken, as AXI4-Stream requires.
+free, while no tile is enabled and a header is due, while the target buffer is
+reserved for a read burst, and in the cycle after each ``tlast`` beat, when the
+loader closes the list. It is also low for one cycle when a write changes
+``TILE_ENABLE`` while a header is due. A list whose header has been accepted
+is taken to its ``tlast`` whatever ``TILE_ENABLE`` does. A slot is free again
+once its feeder has read the list into the tile, so behind a held output each
+tile takes up to 16 lists beyond those already read into it. The host holds a
+beat stable until it is taken, as AXI4-Stream requires.
 
 Each list goes to the next enabled tile in turn. After ``rst_n`` the first list
 goes to the lowest enabled tile, and each later list to the next enabled tile
@@ -98,34 +103,40 @@ lanes are independent, so the order across lanes is free.
 
 Each tile's lane follows the pixel schedule of *Taree-SDM specification*,
 section Pixel order and throughput, in cycles in which the block is not
-stalled: a tile whose next list is in its buffer leaves no gap between bins.
+stalled. A tile leaves no gap between two bins when the next list's last beat
+was taken at least 52, 53, 54 or 55 cycles (tile columns 0 to 3, see Latency
+at the ports) before the previous bin's last alpha is presented.
 
 The receiver may hold ``tready`` low for as long as it likes, and may wait for
 ``tvalid`` before raising it. No beat is lost or repeated. While ``tready`` is
-high in every cycle the block never stalls.
+high in every cycle the block never stalls. A held output stalls every tile
+and feeder together. The loader keeps taking lists while the target tile's
+buffer has a free slot and is not reserved, so the segment stream is held only
+when that buffer is full, or when a read burst that the stall froze keeps it
+reserved until the output is released.
 
 Latency at the ports
 --------------------
 
-For a list whose tile is idle and whose buffer is empty, with ``tready`` high,
-the bin's first alpha appears on ``m_axis_alpha`` a fixed number of cycles
-after the handshake of the list's last beat. The figure depends only on the
-tile's column, since the write bus has a register stage a column.
+For a list whose tile is idle and whose buffer is empty, with ``tready`` high
+from the cycle before the handshake of the list's last beat until the bin's
+first alpha, that alpha is presented on ``m_axis_alpha`` a fixed number of
+cycles after the handshake. A tile is idle when its previous bin's last alpha
+is presented at most one cycle less than this figure after the handshake, and
+in the first list after a reset. The figure depends only on the tile's
+column, since the write bus has a register stage a column.
 
 .. table::
 
-   ============ ========== ======================================
-   tiles        column     cycles from last beat to first alpha
-   ============ ========== ======================================
-   0 and 4      0          see ``PORT_LATENCY`` in ``sdm_pkg``
-   1 and 5      1
-   2 and 6      2
-   3 and 7      3
-   ============ ========== ======================================
-
-Long bins take one cycle more. Of these cycles, the last 30 (31 for a long bin)
-run from the header's buffer read, so the internal bound of 34 holds with 4 in
-reserve.
+   ============ ========== ================================ ==========
+   tiles        column     cycles from last beat to first   long bin
+                           alpha
+   ============ ========== ================================ ==========
+   0 and 4      0          53                               54
+   1 and 5      1          54                               55
+   2 and 6      2          55                               56
+   3 and 7      3          56                               57
+   ============ ========== ================================ ==========
 
 AXI4-Lite
 ---------
@@ -151,7 +162,9 @@ timed synchronously.
    ========= ====================== ====== ========= ===============================================
    0x000     ``CONTROL``            W      0         0: write 1 to clear the four counters, reads 0
    0x004     ``STATUS``             R      0         0: stall requested, 1: divider busy,
-                                                     15:8: tile t has a queued list
+                                                     15:8: tile t's buffer holds a list whose
+                                                     header has been accepted and which its
+                                                     feeder has not yet read
    0x008     ``TILE_ENABLE``        RW     0xFF      7:0: tile t takes lists
    0x040     ``FEATHER_WIDTH[n]``   RW     0x010     10:0: width of layer n, u7.4 pixels,
              + 4n, n = 0 to 15                       at 0x040 + 4n
@@ -161,17 +174,23 @@ timed synchronously.
    0x10C     ``MALFORMED_LISTS``    R      0         malformed lists and fragments
    ========= ====================== ====== ========= ===============================================
 
-Counters are 32 bits and wrap. Unused bits read 0 and ignore writes. An access
+Counters are 32 bits and wrap. A counter read counts every event at least three
+``clk`` cycles before its AR handshake and none from that handshake on. A
+clear lands between the ``CONTROL`` write's handshake and its response. It
+removes every event at least two cycles before that handshake and keeps every
+event from the cycle after it. Unused bits read 0 and ignore writes. An access
 to any other address, or a write to a read-only register, is answered with
 SLVERR and has no effect, and such a read returns 0.
 
 A write to ``FEATHER_WIDTH[n]`` starts the core's sequential divider. The write
-response is sent only once the width and its scale are both updated, which
-takes about 25 ``clk`` cycles. A list whose header is accepted after the write
-response uses the new scale. A list whose header was accepted before the write
-was taken uses the old one. For a header accepted in between, either scale may
-apply, and the order is free. The same holds for ``TILE_ENABLE``: a header
-accepted after the response sees the new mask.
+response is sent only once the width and its scale are both updated, and
+``BVALID`` rises 20 ``clk`` cycles after the write's handshake. A list whose
+header is accepted after the write response's handshake (``BVALID`` and
+``BREADY`` high at a ``cfg_clk`` edge) uses the new scale. A list whose header
+was accepted before the write was taken uses the old one. For a header
+accepted in between, either scale may apply, and the order is free. The same
+holds for ``TILE_ENABLE``: a header accepted after the write response's
+handshake sees the new mask.
 
 Resets
 ------
@@ -203,14 +222,14 @@ Resets
                          The next bin leaves on the lowest
                          enabled tile's lane with its start
                          flag.
-   AXI4-Lite             ``AWREADY``, ``WREADY`` and            ``AWREADY``, ``WREADY``, ``ARREADY``,
-                         ``ARREADY`` low while the core is in   ``BVALID`` and ``RVALID`` low. A response
-                         reset. An access taken before the      not yet given is lost. A write whose
-                         reset and not yet answered is          request reached the core still completes
-                         answered with SLVERR (read data 0).    there (width and scale together). An
-                         Registers return to their reset        access withdrawn by the master's reset
-                         values.                                before its handshake has no effect.
-                                                                After the reset the slave takes no new
+   AXI4-Lite             No access is taken from the seventh    ``AWREADY``, ``WREADY``, ``ARREADY``,
+                         ``clk`` cycle of the reset on. An      ``BVALID`` and ``RVALID`` low. A response
+                         access taken earlier in the            not yet given is lost. A write whose
+                         reset is answered with SLVERR (read    request reached the core still completes
+                         data 0), or with OKAY if the core      there (width and scale together). An
+                         finished it first, and the reset then  access withdrawn by the master's reset
+                         undoes it. Registers return to their   before its handshake has no effect.
+                         reset values.                          After the reset the slave takes no new
                                                                 access until the core has finished the
                                                                 old one.
    ===================== ====================================== ==========================================
@@ -242,13 +261,15 @@ Requests that meet
    AXI4-Lite write and read of one register,    the write is served first, then the read, which
    both waiting                                 returns the new value
    ``FEATHER_WIDTH[n]`` written while lists of  as above: before the write old scale, after the
-   layer n are queued                           response new scale, in between either
-   ``TILE_ENABLE`` written mid-stream           headers accepted after the response see the new
-                                                mask, a list in progress keeps its tile
+   layer n are queued                           response's handshake new scale, in between either
+   ``TILE_ENABLE`` written mid-stream           headers accepted after the response's handshake
+                                                see the new mask, a list in progress keeps its
+                                                tile
    a loader write and a feeder read on one      never meet: the loader holds ``tready`` low for
    segment buffer                               beats that would reach a reserved buffer
-   ``m_axis_alpha_tready`` falls during a read  the read completes and its record is kept, nothing
-   burst                                        is lost or repeated
+   ``m_axis_alpha_tready`` falls during a read  the burst pauses with the stall and keeps its
+   burst                                        reservation, then completes. Nothing is lost or
+                                                repeated
    ``rst_n`` during a ``FEATHER_WIDTH`` write   the write is answered with SLVERR, the width and
                                                 scale are back at their reset values
    ``cfg_rst_n`` during a ``FEATHER_WIDTH``     the response is lost, the width and scale change

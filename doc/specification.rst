@@ -163,8 +163,9 @@ Pixels leave in raster order, p = 16*py + px, p = 0 to 255. A tile starts a
 bin at an issue cycle B. A short bin's pixel p leaves the tile at B + p plus the
 fixed pipeline depth. A long bin's leaves at B + 1 + 2p plus the same depth.
 The next bin can start at B + 256 (short) or B + 512 (long), so a tile whose
-buffer holds the next list gives a lane with no gap: every cycle for a short
-bin, every second cycle for a long one. All cycle counts in this section count
+next list arrives in time (*Taree-SDM interface*, section Alpha stream) gives
+a lane with no gap: every cycle for a short bin, every second cycle for a long
+one. All cycle counts in this section count
 only cycles in which the pixel pipeline is not stalled.
 
 Peak throughput is 8 tiles x 1 alpha x 1.06 GHz = 8.48 Gpixel/s.
@@ -197,10 +198,15 @@ reverse order, so the last record read is always the header.
    long bins, bank 1 one cycle after bank 0      +1
    ============================================= ======
 
-The bounds are 34 and 35 cycles. At the ports, the fixed offset between the
-handshake of a list's last input beat and its header's buffer read, for an idle
-tile with an empty buffer, is given in *Taree-SDM interface*, section Latency at
-the ports.
+The feeder reads a bin's nine buffer words on consecutive cycles, so the
+burst's first read (word 8) comes eight cycles before the header's, and the
+first alpha follows it by 38 cycles (39 for a long bin). Counted from that
+read, the latency is over the bounds of 34 and 35 cycles, which the pipeline
+meets only when counted from the header's read. At the ports, for an idle tile
+with an empty buffer, the burst's first read comes 15 cycles after the
+handshake of the list's last beat in tile column 0, and one cycle later for
+each further column. The latency from that handshake is given in *Taree-SDM
+interface*, section Latency at the ports.
 
 Tile operation
 --------------
