@@ -48,7 +48,8 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=access_resets +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=access_resets +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=withdrawn"
     ]
   },
   "spec": "doc/specification.rst",

@@ -87,9 +87,17 @@ latency of every bin that reaches an idle tile against ``PORT_LATENCY`` (53 to
                                          random start, with ``tready`` low
    ``access_resets``                     each reset in each cycle of an AXI4-Lite transfer,
                                          including a width write with the divider running
+   ``withdrawn``                         ``cfg_rst_n`` 1, 2 or 3 ``clk`` cycles after an
+                                         access is presented, up to the cycle before its
+                                         handshake edge, the master dropping its valids and
+                                         keeping or changing its buses: writes to a width,
+                                         ``TILE_ENABLE`` and ``CONTROL``, writes with only
+                                         ``AWVALID`` or ``WVALID`` up, reads, a write and a
+                                         read together; no response, and every register
+                                         read back unchanged after each
    ===================================== =====================================================
 
-The nine runs take about 15 s together, and the workload gives 8.464
+The ten runs take about 15 s together, and the workload gives 8.464
 Gpixel/s.
 
 Coverage and mutants

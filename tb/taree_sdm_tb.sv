@@ -37,6 +37,7 @@ module taree_sdm_tb;
   localparam logic [7:0] OP_BLOCKED = 8'h12;
   localparam logic [7:0] OP_RATE_BEGIN = 8'h13;
   localparam logic [7:0] OP_RATE_END = 8'h14;
+  localparam logic [7:0] OP_WITHDRAWN = 8'h15;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -48,6 +49,10 @@ module taree_sdm_tb;
 
   localparam int ADDRESS_FIRST = 1;
   localparam int DATA_FIRST = 2;
+
+  localparam int WRITE = 0;
+  localparam int READ = 1;
+  localparam int WRITE_AND_READ = 2;
 
   localparam logic [11:0] CONTROL = 12'h000;
   localparam logic [11:0] TILE_ENABLE = 12'h008;
@@ -72,6 +77,10 @@ module taree_sdm_tb;
   localparam int CONFIG_ACCESS_WITHIN = 4;
   // a write to FEATHER_WIDTH cut by cfg_rst_n still runs the divider
   localparam int DIVIDER_CFG_CYCLES = 16;
+  // the shortest cfg_rst_n, in cfg_clk cycles
+  localparam int CONFIG_RESET_CYCLES = 8;
+  // CONTROL, STATUS, TILE_ENABLE, the 16 widths and the 4 counters
+  localparam int REGISTERS = 23;
 
   // A stall requested in the last cycle of a low tready lands STALL_DELAY
   // cycles later and takes the lane's pipeline tail to reach the port, so
@@ -948,7 +957,6 @@ module taree_sdm_tb;
     longint taken;
     longint answered;
     bit abandoned;
-    bit slave_took;
     bit first;
     bit may_change;
     bit must_change;
@@ -983,7 +991,6 @@ module taree_sdm_tb;
     taken = -1;
     answered = -1;
     abandoned = 1'b0;
-    slave_took = 1'b0;
     response = 2'bxx;
     read_data = 'x;
 
@@ -992,13 +999,9 @@ module taree_sdm_tb;
       if (!first) next_cycle();
       first = 1'b0;
 
-      // The slave commits to an access in the edge it raises its ready, which
-      // can be the edge that drives cfg_rst_n, so a ready seen one edge later
-      // counts as taken even though the reset has dropped the valid.
-      if (cfg_clk && cycle > start && cycle <= assert_at + 2 &&
-          (access == 0 ? seen_awready : seen_arready) === 1'b1)
-        slave_took = 1'b1;
-
+      // An access is taken only at an edge with its valid and ready both
+      // high. cfg_rst_n drops the valids, so a ready that the slave raised
+      // at the edge before the reset meets no valid and takes nothing.
       if (cfg_clk && !abandoned && cycle > start) begin
         if (taken < 0 && access == 0 && s_axil_awvalid && seen_awready === 1'b1) begin
           taken = cycle;
@@ -1063,11 +1066,11 @@ module taree_sdm_tb;
         fail($sformatf("%s: read %h before the reset, expected %h", label, read_data, old_value));
       must_change = access == 0 && kind == CONFIG;
     end else begin
-      may_change = access == 0 && kind == CONFIG && (taken >= 0 || slave_took);
+      may_change = access == 0 && kind == CONFIG && taken >= 0;
     end
 
     // the first access after the reset
-    expect_first_access(kind, (kind == CONFIG && access == 0 && (taken >= 0 || slave_took) &&
+    expect_first_access(kind, (kind == CONFIG && access == 0 && taken >= 0 &&
                                addr >= FEATHER_WIDTH)
                                 ? DIVIDER_CFG_CYCLES : 0);
     axi_read(addr, 0, value, read_response);
@@ -1082,6 +1085,166 @@ module taree_sdm_tb;
 
   // program
   int pc = 1;
+
+  // registers read around withdrawn accesses, by index: CONTROL, STATUS,
+  // TILE_ENABLE, FEATHER_WIDTH[0..15], then the four counters
+  logic [31:0] held_registers [REGISTERS];
+  logic [31:0] read_back [REGISTERS];
+  int registers_held_at = -1;
+  int withdrawn_done [3] = '{0, 0, 0};
+  int withdrawn_ready [3] = '{0, 0, 0};
+
+  function automatic logic [11:0] register_address(int index);
+    if (index < 3) return 12'(4 * index);
+    if (index < 19) return FEATHER_WIDTH + 12'(4 * (index - 3));
+    return 12'h100 + 12'(4 * (index - 19));
+  endfunction
+
+  task automatic read_registers(string label);
+    logic [31:0] value;
+    logic [1:0] response;
+    for (int i = 0; i < REGISTERS; i++) begin
+      axi_read(register_address(i), 0, value, response);
+      read_back[i] = value;
+      if (response != OKAY)
+        fail($sformatf("%s: read of %h answered %b", label, register_address(i), response));
+    end
+  endtask
+
+  // An access that the master's reset withdraws before its handshake. It is
+  // presented after a cfg_clk edge, and cfg_rst_n falls `offset` clk cycles
+  // later, for its shortest length. The master shares the reset: it drops its
+  // valids at once and either keeps the address, data and strobes or drives
+  // the other ones. A transfer needs VALID and READY high at one edge, so the
+  // slave must not take the access: no response, and every register reads
+  // back what it held before. The block is idle, so nothing else moves them.
+  task automatic withdrawn_access(logic [127:0] op);
+    logic [11:0] addr;
+    logic [3:0] strobe;
+    int access;
+    int order;
+    int offset;
+    logic [31:0] data;
+    logic [31:0] other_data;
+    logic [11:0] other_addr;
+    logic [3:0] other_strobe;
+    bit other;
+    string kind_name;
+    string alone;
+    string buses;
+    bit readys_up;
+    bit b_seen;
+    bit r_seen;
+    int low_edges;
+    longint start;
+    string label;
+    string problems;
+
+    addr = op[11:0];
+    strobe = op[15:12];
+    access = int'(op[17:16]);
+    order = int'(op[21:20]);
+    offset = int'(op[31:24]);
+    data = op[63:32];
+    other_data = op[95:64];
+    other_addr = op[107:96];
+    other_strobe = op[111:108];
+    other = op[112];
+    kind_name = access == WRITE ? "write" : access == READ ? "read" : "write and read";
+    alone = order == ADDRESS_FIRST ? " (AWVALID alone)" : order == DATA_FIRST ? " (WVALID alone)" : "";
+    buses = other ? $sformatf("then %h %h %b", other_addr, other_data, other_strobe) : "buses kept";
+    label = $sformatf("withdrawn %s %h%s, %s, cfg_rst_n at +%0d", kind_name, addr, alone, buses, offset);
+
+    // what the registers hold, unless the op before was one of these
+    if (registers_held_at != pc - 1) begin
+      read_registers(label);
+      held_registers = read_back;
+    end
+
+    next_cfg_edge();
+    start = cycle;
+    if (access != READ) begin
+      if (order != DATA_FIRST) begin
+        s_axil_awaddr = addr;
+        s_axil_awvalid = 1'b1;
+      end
+      if (order != ADDRESS_FIRST) begin
+        s_axil_wdata = data;
+        s_axil_wstrb = strobe;
+        s_axil_wvalid = 1'b1;
+      end
+    end
+    if (access != WRITE) begin
+      s_axil_araddr = addr;
+      s_axil_arvalid = 1'b1;
+    end
+    // AXI leaves BREADY and RREADY free in reset, so the master holds them
+    // high throughout: any response would be a beat
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    problems = "";
+    readys_up = 1'b0;
+    b_seen = 1'b0;
+    r_seen = 1'b0;
+    low_edges = 0;
+
+    while (low_edges < CONFIG_RESET_CYCLES) begin
+      if (cycle > start) begin
+        // the sweep ends before the handshake edge
+        if (cfg_clk && !config_reset_active) begin
+          if (s_axil_awvalid && s_axil_wvalid && seen_awready === 1'b1)
+            fail($sformatf("bench: %s: the write was taken before the reset", label));
+          if (s_axil_arvalid && seen_arready === 1'b1)
+            fail($sformatf("bench: %s: the read was taken before the reset", label));
+        end
+        if (cfg_clk && seen_bvalid === 1'b1 && !b_seen) begin
+          b_seen = 1'b1;
+          problems = {problems, $sformatf(" BVALID (BRESP %b) at edge %0d;", seen_bresp, (cycle - start) / 2)};
+        end
+        if (cfg_clk && seen_rvalid === 1'b1 && !r_seen) begin
+          r_seen = 1'b1;
+          problems = {problems, $sformatf(" RVALID (RDATA %h RRESP %b) at edge %0d;", seen_rdata, seen_rresp,
+                                          (cycle - start) / 2)};
+        end
+        if (cfg_clk && config_reset_active) low_edges++;
+      end
+      if (cycle == start + offset) begin
+        // the ready the slave raised at the last edge would make the next one
+        // the handshake edge
+        readys_up = access == READ ? s_axil_arready === 1'b1 : s_axil_awready === 1'b1;
+        assert_config();
+        s_axil_bready = 1'b1;
+        s_axil_rready = 1'b1;
+        if (other) begin
+          s_axil_awaddr = other_addr;
+          s_axil_wdata = other_data;
+          s_axil_wstrb = other_strobe;
+          s_axil_araddr = other_addr;
+        end
+      end
+      if (low_edges < CONFIG_RESET_CYCLES) next_cycle();
+    end
+    release_config();
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    if (order != ADDRESS_FIRST && order != DATA_FIRST) begin
+      withdrawn_done[access]++;
+      if (readys_up) withdrawn_ready[access]++;
+    end
+    if (readys_up) label = {label, ", readys up"};
+
+    // the first access after the reset is timed, and every register must hold
+    // what it held before
+    expect_first_access(CONFIG, 0);
+    read_registers(label);
+    for (int i = 0; i < REGISTERS; i++)
+      if (read_back[i] !== held_registers[i])
+        problems = {problems, $sformatf(" %h reads %h, held %h;", register_address(i), read_back[i],
+                                        held_registers[i])};
+    if (problems != "") fail({label, ":", problems.substr(0, problems.len() - 2)});
+    held_registers = read_back;
+    registers_held_at = pc;
+  endtask
 
   task automatic run_program();
     logic [127:0] op;
@@ -1255,6 +1418,8 @@ module taree_sdm_tb;
 
         OP_ACCESS_RESET: access_reset(op);
 
+        OP_WITHDRAWN: withdrawn_access(op);
+
         OP_RATE_BEGIN: begin
           rate_on = 1'b1;
           rate_alphas = 0;
@@ -1295,6 +1460,7 @@ module taree_sdm_tb;
 
   initial begin : main
     string path;
+    string what;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("ERROR: no +test given");
@@ -1316,6 +1482,15 @@ module taree_sdm_tb;
     if (!stream_idle()) fail($sformatf("%0d beats never taken", stream_tail - stream_head));
     for (int t = 0; t < TILES; t++)
       if (lane_count[t] != 0) fail($sformatf("lane %0d: %0d bins never finished", t, lane_count[t]));
+    // the sweeps of withdrawn accesses must reach the cycle before the handshake edge
+    for (int a = WRITE; a <= WRITE_AND_READ; a++) begin
+      what = a == WRITE ? "writes" : a == READ ? "reads" : "writes and reads";
+      if (withdrawn_done[a] > 0)
+        $display("top bench: withdrawn %s %0d, %0d of them with the readys up", what, withdrawn_done[a],
+                 withdrawn_ready[a]);
+      if (withdrawn_done[a] > 0 && withdrawn_ready[a] == 0)
+        fail("bench: no withdrawn access reached the cycle before its handshake edge");
+    end
     finish_run();
   end
 

@@ -55,6 +55,7 @@ OP_QUIET = 0x11
 OP_BLOCKED = 0x12
 OP_RATE_BEGIN = 0x13
 OP_RATE_END = 0x14
+OP_WITHDRAWN = 0x15
 
 # receiver modes
 READY_HIGH = 0
@@ -71,6 +72,11 @@ BOTH = 3
 TOGETHER = 0
 ADDRESS_FIRST = 1
 DATA_FIRST = 2
+
+# withdrawn accesses
+WRITE = 0
+READ = 1
+WRITE_AND_READ = 2
 
 # read sources
 LITERAL = 0
@@ -242,6 +248,17 @@ class Program:
         self.op(OP_ACCESS_RESET, a=access | kind << 4 | offset << 8 | addr << 16, b=new, c=old)
         if kind & CORE:
             self.block.reset()
+
+    def withdrawn(self, access, offset, addr, data=0, strb=0xF, order=TOGETHER, other=None):
+        """An access that cfg_rst_n withdraws offset clk cycles after it is presented.
+
+        The master drops its valids in the reset and keeps its buses, or drives
+        other = (addr, data, strb) on them. Nothing changes in the model.
+        """
+        other_addr, other_data, other_strb = other or (0, 0, 0)
+        self.op(OP_WITHDRAWN, a=addr | strb << 12 | access << 16 | order << 20 | offset << 24,
+                b=data, c=other_data,
+                d=other_addr | other_strb << 12 | int(other is not None) << 16)
 
     def drain(self, quiet=16):
         self.op(OP_DRAIN, a=quiet)
@@ -941,7 +958,81 @@ def access_resets(rng):
     return p
 
 
-RUNS = (workload, registers, bursts, transitions, malformed, backpressure, resets, access_resets)
+def withdrawn(rng):
+    """AXI4-Lite accesses that the master's cfg_rst_n withdraws before their handshake.
+
+    Each is presented after a cfg_clk edge with the slave idle. The slave
+    raises its readys at the next edge (C0), so the handshake edge is C1.
+    cfg_rst_n comes 1 clk cycle after the presentation (first low edge C0), or
+    2 or 3 (first low edge C1, with the readys up). Every register is read
+    back after each one.
+    """
+    p = Program("withdrawn", watchdog=40000)
+    p.reset()
+    set_widths(p, rng)
+
+    # counters away from zero, so a clear shows: lists, stalls, a malformed list
+    p.tready(READY_RANDOM, 300, 6)
+    for _ in range(8):
+        p.send(random_list(rng, rng.randrange(5)))
+    p.send(random_list(rng, 3)[:2])
+    p.drain()
+    p.tready(READY_HIGH)
+    p.write(m.TILE_ENABLE, 0xA5)
+    p.reset_values()  # every register against the model
+
+    offsets = range(1, 4)
+    width_1 = m.FEATHER_WIDTH + 4 * 1
+    width_11 = m.FEATHER_WIDTH + 4 * 11
+    # Each case writes its own values, so a write let through shows even where
+    # one before it got through too. Only the counters' clear repeats.
+    step = iter(range(64))
+
+    # writes: the access, and what the master drives in its reset instead
+    writes = ((width_1, 0x123, 0xF, (width_11, 0x7CE, 0xF)),
+              (m.TILE_ENABLE, 0x3C, 0x1, (m.CONTROL, 0x1, 0xF)),
+              (m.CONTROL, 0x1, 0xF, (m.TILE_ENABLE, 0x00, 0xF)))
+    for addr, data, strb, (other_addr, other_data, other_strb) in writes:
+        for keep in (False, True):
+            for offset in offsets:
+                k = next(step)
+                new = data if addr == m.CONTROL else data + k
+                other = None if keep else (other_addr, other_data if other_addr == m.CONTROL
+                                           else other_data + k, other_strb)
+                p.withdrawn(WRITE, offset, addr, new, strb, other=other)
+
+    # only one of AWVALID and WVALID up as the reset comes
+    for order in (ADDRESS_FIRST, DATA_FIRST):
+        for keep in (False, True):
+            for offset in offsets:
+                k = next(step)
+                other = None if keep else (width_11, 0x7CE - k, 0xF)
+                p.withdrawn(WRITE, offset, width_1, 0x123 + k, order=order, other=other)
+
+    # reads, a counter's among them
+    reads = ((m.BINS_ACCEPTED, width_11), (m.TILE_ENABLE, m.CONTROL), (0x0FC, m.MALFORMED_LISTS))
+    for addr, other_addr in reads:
+        for keep in (False, True):
+            for offset in offsets:
+                other = None if keep else (other_addr, 0, 0)
+                p.withdrawn(READ, offset, addr, other=other)
+
+    # a write and a read waiting together, the write first
+    for keep in (False, True):
+        for offset in offsets:
+            k = next(step)
+            other = None if keep else (m.TILE_ENABLE, k, 0xF)
+            p.withdrawn(WRITE_AND_READ, offset, width_1, 0x123 + k, other=other)
+
+    p.reset_values()
+    p.send(random_list(rng, 3))
+    p.drain()
+    p.counters()
+    return p
+
+
+RUNS = (workload, registers, bursts, transitions, malformed, backpressure, resets, access_resets,
+        withdrawn)
 
 
 def main():
