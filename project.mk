@@ -4,7 +4,7 @@
 SIGNOFF := signoff
 SIGNOFF_OUT := build/signoff
 
-.PHONY: model-test function-tile function-top early-tile early-top ci
+.PHONY: model-test function-tile function-top coverage-top early-tile early-top ci
 
 # reference model self-test
 model-test:
@@ -18,6 +18,9 @@ function-tile:
 function-top:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(FUNCTION_CORES) \
 	    --out $(SIGNOFF_OUT)/function_$(TOP)
+coverage-top:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,coverage -j $(FUNCTION_CORES) \
+	    --out $(SIGNOFF_OUT)/coverage_$(TOP)
 
 # constraints and taps before routing: the tile on its placed layout, the top on
 # its synthesized netlist, read with tile views from the placed tile
@@ -29,13 +32,14 @@ early-top:
 
 # CI places the tile first, then runs four lanes side by side at pinned
 # thread counts (two sign-off runs at FUNCTION_CORES, the layout lane at
-# LAYOUT_THREADS, the rest on one or two). Every step runs even when an
-# earlier one failed, so one CI run shows every miss, and each step's output
-# is printed whole after the lanes end.
+# LAYOUT_THREADS, the rest on one or two). The top's coverage follows the
+# layout lane's short steps, beside the top's mutants, which take longest.
+# Every step runs even when an earlier one failed, so one CI run shows every
+# miss, and each step's output is printed whole after the lanes end.
 CI_FIRST := place-tile
 CI_LANES := function-top|function-tile|check-floorplan-tile check-floorplan-fault \
-    check-floorplan-fault-die early-tile early-top|model-test equiv-tile equiv-tile-fault \
-    check-scan-tile-placed check-four-state-rtl check-four-state-fault
+    check-floorplan-fault-die early-tile early-top coverage-top|model-test equiv-tile \
+    equiv-tile-fault check-scan-tile-placed check-four-state-rtl check-four-state-fault
 CI_LOGS := build/ci
 
 # CI has no routed tile, so the scan check reads the placed one
