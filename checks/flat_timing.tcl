@@ -21,7 +21,13 @@ for {set tile 0} {$tile < 8} {incr tile} {
     lappend tile_instances u_tile_$tile
 }
 set modes {func shift}
-set corners {SS FF}
+
+# A session that loads both corners' libraries takes each cell's arcs from
+# the SS views, so FF drops the arcs that only its views have (XOR2's
+# non-unate ones). A caller that measures one corner names it before this.
+if {![info exists corners]} {
+    set corners {SS FF}
+}
 
 # libraries: flops RVT, logic in three Vt, the SRAM's typical view at both corners
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -21,8 +21,11 @@ proc measure {scene table} {
         foreach port [all_inputs -no_clocks] {
             keep_worst worst $delay [find_timing_paths -from $port -path_delay $delay {*}$where -group_path_count 1]
         }
+        # every register that drives an output, since its least slack need
+        # not be its extreme time
         foreach port [all_outputs] {
-            keep_worst worst $delay [find_timing_paths -to $port -path_delay $delay {*}$where -group_path_count 1]
+            keep_worst worst $delay [find_timing_paths -to $port -path_delay $delay {*}$where \
+                -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint]
         }
     }
     set file [open $table w]
@@ -59,10 +62,18 @@ proc keep_worst {table_name delay ends} {
             set check [expr {$delay eq "max" ? "late" : "early"}]
             set value $arrival
         }
+        # An output's time is the extreme one among its paths, not that of
+        # the least slack: the reference pin's clock shares more of its path
+        # with some registers than others, and a model carries no such credit.
+        # Paths through the block keep the least slack.
         set key [list $port $check [get_full_name [get_property $end endpoint_clock]]]
-        set slack [get_property $end slack]
-        if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
-            dict set worst $key [list $slack $value]
+        switch $check {
+            setup - early { set rank [expr {-$value}] }
+            hold - late { set rank $value }
+            default { set rank [expr {-[get_property $end slack]}] }
+        }
+        if {![dict exists $worst $key] || $rank > [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list $rank $value]
         }
     }
 }
@@ -86,6 +97,7 @@ if {[info exists ::env(MODEL_LIB)]} {
     # One corner a session: once a second scene had been searched, the
     # points of its paths could not be read.
     set flat_design_only 1
+    set corners [list $::env(CORNER)]
     source checks/flat_timing.tcl
     set_mode func
     set scene func_$::env(CORNER)
