@@ -13,7 +13,7 @@ through it. Each row below has its failing case, the fix that is now in the
 specification or plan (or the reason for none), and the test or run that
 covers it. Every testbench run named below is part of the bench check of the
 sign-off command at its level, and every ``make`` target part of
-``make signoff``, both in the whole run R19.
+``make signoff``, both in the whole run R27.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,7 @@ sign-off command at its level, and every ``make`` target part of
        the crossing registers, and the routed ECO moves crossing registers
        that sit on outlying leaves, so that the skew at the crossing
        registers stays within 30 ps at SS and FF.
-     - ``make check-flat-timing`` in the whole run R19: 21.0 ps at SS and 17.0 ps at FF, no pair over 30 ps (71 ps at SS before the copies, 35.9 ps in R13, 10.6 ps in R14, 13.0 ps in R16)
+     - ``make check-flat-timing`` in the whole run R27: 5.7 ps at SS and 13.2 ps at FF, no pair over 30 ps (71 ps at SS before the copies, 35.9 ps in R13, 21.0 ps in R19)
    * - 10
      - The SRAM's typical-only view needs a 10% derate, and its 50 ps input
        hold fails at FF with a flop beside it.
@@ -109,9 +109,9 @@ sign-off command at its level, and every ``make`` target part of
      - medium
      - The split is 2.4% at the top and 0.6% in the tile, with bumps modelled
        as pad-sized sources, one over each buffer pair.
-     - ``signoff run`` ir: the tile passes its 0.6% (R07, R10, R14, R16, R19). The top's drop
+     - ``signoff run`` ir: the tile passes its 0.6% (R07, R10, R14, R16, R19, R27). The top's drop
        failed with a bump over each buffer pair (R09, 19.03%) and passes on the
-       area array of row 16 (R11, R14; 1.12% in R16 and R19 on 35 um bumps)
+       area array of row 16 (R11, R14; 1.12% in R16, R19 and R27 on 35 um bumps)
    * - 12
      - A receiver that raises ``tready`` only after it sees ``tvalid`` hangs
        the block, because a stall derived from ``tready`` alone freezes an
@@ -156,7 +156,7 @@ sign-off command at its level, and every ``make`` target part of
      - No change of the grid. The plan states the model's figures and the
        sign-off figure of the built top, and lists the two grid changes that
        would cut the pin term.
-     - ``signoff run`` ir on the top: 1.34%, 9.36 mV against 16.8 mV (R11; 1.34% in R14; 1.12%, 7.86 mV in R16 and R19)
+     - ``signoff run`` ir on the top: 1.34%, 9.36 mV against 16.8 mV (R11; 1.34% in R14; 1.12%, 7.86 mV in R16, R19 and R27)
    * - 17
      - One strap end at a pad carries 21 to 24% of the bump's current, not an
        eighth, so the worst pad exit beside an SRAM pair is 1.61 mA/um. With
@@ -166,7 +166,7 @@ sign-off command at its level, and every ``make`` target part of
      - The deck caps M8 and M9 at 2 um, so the straps are 1.5 um at a 5 um
        pitch, three of each net under every pad, and the bumps are at 35 um.
        The worst pad exit is 1.10 mA/um.
-     - ``make check-current-density`` in the whole run R19, with its fault
+     - ``make check-current-density`` in the whole run R27, with its fault
        (a strap narrowed in a copy of the DEF)
    * - 18
      - An M7 strap over an SRAM carries about 1.8 mA/um against 1.28 mA/um.
@@ -175,7 +175,7 @@ sign-off command at its level, and every ``make`` target part of
        over M5 and M6 at 2.7 um. The strap model, taken down to the SRAMs' M4
        pins, gives 1.21 mA/um on M7, 0.70 on M5 and 0.77 on M6, against 1.28,
        1.11 and 1.35 mA/um.
-     - ``make check-current-density`` in the whole run R19
+     - ``make check-current-density`` in the whole run R27
    * - 19
      - The plan named no grid below M7 for the spine's cells and the SRAMs'
        pins, while saying that straps from M5 up run over the keep-out.

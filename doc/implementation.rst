@@ -99,15 +99,16 @@ at FF (the read path and input setup have several hundred picoseconds to
 spare). A strip of about 10 um on each buffer's pin side is kept for the hold
 cells that remain.
 
-Release 1.1 aims each tap against one write register at SS, by placement
-estimates. The 128 registers behind an SRAM's data pins hang on several leaves
-whose arrivals spread by up to 65 ps, so against all of them the SRAMs lead by
-only -2.8 to 47.8 ps at FF once routed, and their ``wd_in`` pins took 1,613 of
-the top's 3,544 hold cells (R22). The layout settings ``sram_clock_buffers``,
-``hold_from_routes`` and ``hold_padding``, off in 1.1, give each SRAM a clock
-buffer of its own fed from the net where all its inputs keep the hold margin
-at FF, and repair hold on global routes without padding ends that already
-meet it: 1,081 hold cells in run R25. They wait for the next release.
+The released top aims each tap against one write register at SS, by
+placement estimates. The 128 registers behind an SRAM's data pins hang on
+several leaves whose arrivals spread by up to 65 ps (R22), so against all of
+them the SRAMs lead by too little at FF once routed, and their ``wd_in`` pins
+take 2,071 of the top's 4,948 hold cells (R27). The layout settings
+``sram_clock_buffers``, ``hold_from_routes`` and ``hold_padding``, off in the
+release, give each SRAM a clock buffer of its own fed from the net where all
+its inputs keep the hold margin at FF, and repair hold on global routes
+without padding ends that already meet it: 1,081 hold cells in run R25, on
+the layout before the slave's handshake fix. They wait for a later release.
 
 Registers on port paths must stay within 5% of the period (47 ps) of their
 mean clock arrival. The clock stage gives a register more than 20 ps late a
@@ -284,7 +285,7 @@ What the chip must provide:
                           where i + j is even; within 0.5 um, so that each pad
                           keeps its three straps
    current a bump         4.6 mA on average, up to 12.8 mA, in the strap
-                          model of the current-density check (R19)
+                          model of the current-density check (R27)
    ====================== =====================================================
 
 The bump coordinates follow from the die, and the layout writes them into the
@@ -357,7 +358,7 @@ pitch. The pitch then went to 35 um and the straps to 1.5 um at 5 um for
 current density (below), which takes the grid's sheet resistance from 2.0 to
 1.34 ohm/sq and each bump's area by a quarter. Sign-off's drop went from 1.33%
 (9.32 mV) to 1.11% (7.74 mV) on VDD and from 1.30% to 1.12% (7.86 mV) on VSS
-(R14 to R16, the same in R19), still at ``u_tile_4``'s pin midline, where
+(R14 to R16, the same in R19 and R27), still at ``u_tile_4``'s pin midline, where
 the analysis feeds the tile.
 
 Current density
@@ -454,7 +455,7 @@ exit rises a little.
    R16, SRAM M5 at 5.4 um, core  2.20   1.52   1.30   0.82   1.04   1.04
    M6 over the SRAMs
    SRAM M5 and M6 at 2.7 um      0.70   0.77   1.21   0.87   1.10   1.10
-   (R19)
+   (R19, R27)
    limit                         1.11   1.35   1.28   1.28   1.28   1.28
    ============================= ====== ====== ====== ====== ====== ========
 
@@ -466,7 +467,7 @@ The model leaves out the M4 pins and the SRAM's own grid, the spine's rails
 and V1 to V3, and the tiles' grid below their M6 pins, and it is DC only. A
 via is a node at its centre, so a short segment between two vias can lie under
 the cuts of one of them. The verdict counts such segments on every layer, and
-the report also gives the worst segment outside the landings (R19: M5 0.66,
+the report also gives the worst segment outside the landings (R27: M5 0.66,
 M7 0.96 mA/um).
 
 Vt plan

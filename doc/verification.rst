@@ -116,10 +116,10 @@ The top reaches 100% of lines and 99.6% of branches. Its benches catch 28 of 30
 mutants over all modules and 17 of 20 in control logic. Five survive, and none
 can reach the top's ports. The table also keeps a unit's issue stuck high,
 which survived earlier runs of this draw. The sign-off command sets it aside
-by its rule for reads that no output uses in most runs, but counted it as a
-survivor in the closed top's runs of R19 and R22 (16 of 20 in control logic,
-on the same RTL and bench), and the recovered top's runs of R19 and R22 set
-it aside again.
+by its rule for reads that no output uses, as at both top configurations in
+R27, but counted it as a survivor in the closed top's runs of R19 and R22
+(16 of 20 in control logic, on the same bench), while their recovered top's
+runs set it aside.
 
 .. table::
 

@@ -28,29 +28,29 @@ sdm_tile.vt,synth_cells,27003
 sdm_tile.vt,timed_endpoints,28925
 sdm_tile.vt,wire_length_um,126991
 taree_sdm,bench_gpixels_per_s,8.464
-taree_sdm,cell_area_um2,3546.29
+taree_sdm,cell_area_um2,3655.76
 taree_sdm,core_area_um2,155814
 taree_sdm,die_area_um2,159315
 taree_sdm,excepted_endpoints,0
 taree_sdm,exceptions,1
-taree_sdm,hold_slack_ns,0.015003
+taree_sdm,hold_slack_ns,0.015183
 taree_sdm,period_ns,0.943
-taree_sdm,power_mw,204.784
-taree_sdm,setup_slack_ns,0.099249
-taree_sdm,synth_cells,16770
+taree_sdm,power_mw,204.853
+taree_sdm,setup_slack_ns,0.088902
+taree_sdm,synth_cells,16882
 taree_sdm,timed_endpoints,29102
-taree_sdm,wire_length_um,501236
+taree_sdm,wire_length_um,508339
 taree_sdm.vt,bench_gpixels_per_s,8.464
-taree_sdm.vt,cell_area_um2,3546.29
+taree_sdm.vt,cell_area_um2,3655.76
 taree_sdm.vt,core_area_um2,155814
 taree_sdm.vt,die_area_um2,159315
 taree_sdm.vt,excepted_endpoints,0
 taree_sdm.vt,exceptions,1
-taree_sdm.vt,hold_slack_ns,0.015003
-taree_sdm.vt,own_leakage_mw,0.00538772
+taree_sdm.vt,hold_slack_ns,0.015183
+taree_sdm.vt,own_leakage_mw,0.00516309
 taree_sdm.vt,period_ns,0.943
-taree_sdm.vt,power_mw,203.605
-taree_sdm.vt,setup_slack_ns,0.011199
-taree_sdm.vt,synth_cells,16770
+taree_sdm.vt,power_mw,203.667
+taree_sdm.vt,setup_slack_ns,0.010858
+taree_sdm.vt,synth_cells,16882
 taree_sdm.vt,timed_endpoints,29102
-taree_sdm.vt,wire_length_um,501236
+taree_sdm.vt,wire_length_um,508339
