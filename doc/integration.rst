@@ -11,8 +11,8 @@ in *Taree-SDM interface*, and the floorplan and power plan that this page
 draws on are in *Taree-SDM implementation plan*.
 
 The block is signed off at both levels, before and after the Vt recovery, in
-the whole sign-off run R19 (release 1.1), whose verdicts are entered in the run table of
-*Runs*. The figures below name the run that made them, and the last section
+the whole sign-off run R27 (release 1.1.1), whose verdicts are entered in the
+run table of *Runs*. The figures below name the run that made them, and the last section
 lists what has and has not been run.
 
 Outline
@@ -166,7 +166,7 @@ configuration's drop model.
    pad vias         only to the three M9 straps of the pad's own net under it
    current a bump   4.6 mA on average, up to 12.8 mA (a VDD bump over the
                     spine at x = 226.931, y = 162.945), in the strap-level
-                    model of the current-density check on R19
+                    model of the current-density check on R27
    ================ =======================================================
 
 Every pad covers three M9 straps of its own net and three of the other net. A
@@ -176,7 +176,7 @@ tolerance keeps all three of a pad's own straps under it. A standard flip-chip
 pitch of 130 um or more would give about three bumps a net on this die, far
 too few for the drop.
 
-The total on each rail is about 293 mA (204.8 mW at TT on the workload, R19).
+The total on each rail is about 291 mA (204.9 mW at TT on the workload, R27).
 In the strap-level model of the current-density check the worst pad exit
 carries 1.10 mA per um of strap, the M7 straps 1.21 mA/um and the M8 straps
 0.87 mA/um, against the plan's limit of 1.28 mA/um, and the SRAMs' M5 and M6
@@ -201,14 +201,14 @@ chip team sets its own share out of what the block leaves.
    top's share                       2.4%, 16.8 mV     2.4%, 16.8 mV     implementation plan
    tile's share                      0.6%, 4.2 mV      0.6%, 4.2 mV      implementation plan
    top, built with the bump array    1.34%, 9.36 mV    1.31%, 9.15 mV    R11
-   top, 35 um bumps, 1.5 um straps   1.11%, 7.74 mV    1.12%, 7.86 mV    R16, R19
+   top, 35 um bumps, 1.5 um straps   1.11%, 7.74 mV    1.12%, 7.86 mV    R16, R19, R27
    tile                              0.25%, 1.76 mV    0.25%, 1.77 mV    R07
    tile, R10 layout                  0.27%, 1.88 mV    0.26%, 1.85 mV    R10
-   block, R19 top and R10 tile       1.38%, 9.62 mV    1.38%, 9.71 mV
+   block, R27 top and R10 tile       1.38%, 9.62 mV    1.38%, 9.71 mV
    left of the 3%                    1.62%, 11.38 mV   1.62%, 11.29 mV
    ================================= ================= ================= ======================
 
-The worst points of R16 and R19 are both in ``u_tile_4``, where the analysis feeds the
+The worst points of R16, R19 and R27 are all in ``u_tile_4``, where the analysis feeds the
 tile at its pin midline. Both figures are static, at TT, with ideal supplies
 at the bumps. Each pad is modelled as source points every micron along its
 own net's three M9 straps (51 points a pad), so the pad, its vias, the bumps
@@ -243,28 +243,24 @@ come out of the margin that the block leaves.
    ============================================ ========= =========
    skew at the 2,766 crossing register pairs    SS        FF
    ============================================ ========= =========
-   worst pair, flat timing (R13)                35.9 ps   18.1 ps
-   worst pair, flat timing (R14)                10.6 ps   6.6 ps
-   worst pair, flat timing (R16)                13.0 ps   5.7 ps
-   worst pair, flat timing (R19)                21.0 ps   17.0 ps
+   worst pair, flat timing (R27)                5.7 ps    13.2 ps
    the block's limit                            30 ps     30 ps
-   left for skew between the pins, R19          9.0 ps    13.0 ps
+   left for skew between the pins               24.3 ps   16.8 ps
    ============================================ ========= =========
 
-On R13 two ``alphas_total`` registers sat on late leaves and the block was
-itself 5.9 ps over the limit at SS. The routed ECO now moves such registers to
-the crossing registers' leaves (see *Taree-SDM implementation plan*,
-Clocking). The rebuilt top of release 1.1 leaves 9.0 ps at SS and 13.0 ps
-at FF for skew between the two pins (R19), where its first candidate left
-17.0 and 24.3 ps (R16); in R19 ``cfg_clk`` reaches the crossing registers
-15.5 ps after ``clk`` on average at SS. The chip must deliver the rising edges of ``clk`` and ``cfg_clk``
-at the two pins within that. Jitter beyond the uncertainties above is not
+The routed ECO moves crossing registers that the tree hangs on late leaves to
+the crossing registers' own leaves (see *Taree-SDM implementation plan*,
+Clocking). The figure depends on the layout: earlier layouts left between 9.0
+and 24.3 ps for the pins. On the R27 layout ``cfg_clk`` reaches the crossing
+registers 2.9 ps after ``clk`` on average at SS and 11.1 ps at FF. The chip
+must deliver the rising edges of ``clk`` and ``cfg_clk`` at the two pins
+within the skew left above. Jitter beyond the uncertainties above is not
 covered.
 
 The port budgets count from the clock as it reaches the block's registers,
-not from the pin. On the R19 layout the mean arrival of ``clk`` at the top's
-registers and the tiles' is 509 ps at SS and 283 ps at FF, and that of
-``cfg_clk`` 527 and 301 ps (flat timing; TT was not measured there). The Liberty models carry these insertion
+not from the pin. On the R27 layout the mean arrival of ``clk`` at the top's
+registers and the tiles' is 509 ps at SS and 284 ps at FF, and that of
+``cfg_clk`` 502 and 286 ps (flat timing; TT was not measured there). The Liberty models carry these insertion
 delays from the clock pins.
 
 Resets
@@ -510,30 +506,29 @@ What has been run
    run                                    result
    ====================================== ============================================================
    whole sign-off from a clean checkout   SIGNOFF PASS at ``sdm_tile``, ``taree_sdm``,
-   (R19 at 92912b1, R22 at bd1024f)       ``sdm_tile.vt`` and ``taree_sdm.vt``; setup at SS +34.5,
-                                          +99.2, +11.2 and +11.2 ps, hold at FF +8.0, +15.0, +8.0
-                                          and +15.0 ps; R22 rebuilt R19's layouts byte for byte
-   own checks in the same runs            all 20 steps pass: floorplan, Vt mix, leakage, cells,
-                                          scan shift of all 17 chains, four-state, flat timing and
-                                          port skew of the closed and recovered netlists (crossing
-                                          skew 21.0 ps at SS), current density, equivalence, views
-                                          and their checks
-   release runs (R20, R21, R23, R24)      ``--release`` SIGNOFF PASS at ``sdm_tile``, ``sdm_tile.vt``
-                                          and ``taree_sdm`` (R20), and at ``taree_sdm.vt`` (R21,
-                                          after the Liberty view fault entry was mended; R20 had
-                                          failed on that entry alone); on R22's own build at
-                                          ``taree_sdm.vt``, ``sdm_tile`` and ``sdm_tile.vt`` (R23)
-                                          and ``taree_sdm`` (R24)
-   other DRC windows                      eleven ``--seed`` draws of the top on the R19 layout and
-                                          three of the tile (R16 record): no violation; with the
-                                          default draws, the top's windows cover 79.3% of its die,
-                                          the tile's 78.8%
+   (R27 at ae53bcf)                       ``sdm_tile.vt`` and ``taree_sdm.vt``; setup at SS +34.5,
+                                          +88.9, +11.2 and +10.9 ps, hold at FF +8.0, +15.2, +8.0
+                                          and +15.2 ps
+   own checks in the same run and at      floorplan, Vt mix, leakage, cells, scan shift of all 17
+   e8db9a3 on its build (R28)             chains, four-state, flat timing and port skew of the
+                                          closed and recovered netlists (crossing skew 5.7 ps at
+                                          SS, 13.2 ps at FF), current density, equivalence, views
+                                          and their checks; in R27 the Liberty view check failed on
+                                          a fault of its own, mended at e8db9a3, and all 16 steps
+                                          pass in R28
+   release runs (R29, R30)                ``--release`` SIGNOFF PASS at ``taree_sdm`` and
+                                          ``taree_sdm.vt`` on R27's build at e8db9a3, the second with
+                                          the two view faults that only ``--release`` plants
+   other DRC windows                      ``--seed 31`` of the top on the R27 layout: no violation;
+                                          with the default draw the top's windows cover 31.8% of its
+                                          die, and four draws of the tile 78.8% of its unchanged
+                                          layout
    ====================================== ============================================================
 
 The fault targets of the own checks are ``[[fault]]`` entries of the
 configurations, so every sign-off run above planted them and saw each fail;
-the two view faults that only ``--release`` plants ran in R20 and R21, and
-each failed on its bad input in R21 (see *Runs*, R20 and R21).
+the two view faults that only ``--release`` plants ran in R30 and each
+failed on its bad input there (see *Runs*, R27 to R30).
 
 Not run, or open:
 

@@ -71,9 +71,21 @@ use ideal clocks. A record of each run is beside this page.
                                                                                                                       in release 1.1; record R24
    R26  b6fd14b, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       as R22 (DEFs      SIGNOFF PASS at all four; 20 of 20 steps;
                                                    top +99.2            +15.0                       byte-identical)   hold settings off; figures, record as R22
+   R27  ae53bcf, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       26,969 top cells  1.1.1: SIGNOFF PASS at all four; 19 of 20
+                                                   top +88.9            +15.2                       (+59.8%), 4,948   steps (check-views failed on the check's own
+                                                   top.vt               +15.2                       hold              fault); flat skew 5.7 ps; ir 1.12%
+                                                   +10.9
+   R28  e8db9a3, R27 build     all       own       as R27      0        as R27   n/a        n/a     as R27            the 16 own steps before the sign-off runs
+                                         checks                                                                       pass, check-views included
+   R29  e8db9a3, R27 build     top       release   as R27      0        as R27   0          0       as R27            --release SIGNOFF PASS, 32 checks; faults 7 of
+                                                                                                                      7; DRC --seed 31 beside it, 191 new windows
+   R30  e8db9a3, R27 build     top.vt    release   as R27      0        as R27   0          0       as R27            --release SIGNOFF PASS, 33 checks; faults 10
+                                                                                                                      of 10; DRC --seed 32 beside it stopped for
+                                                                                                                      memory
    ==== ====================== ========= ========= =========== ======== ======== ========== ======= ================= ============================================
 
-DRC windows checked in all on the 1.1 layouts, each window once or more: the
-top 1,283 of 1,617 (79.3%, the default draw of R19 and eleven ``--seed``
-draws, records R19 and R21), the tile 78.8% (four draws, record R16, same
-tile layout). No drawn window had a violation.
+DRC windows checked on the 1.1.1 layouts, each window once or more: the top
+515 of 1,617 (31.8%, the default draw of R27 and ``--seed 31``, record R27),
+the tile 78.8% (four draws, record R16, the same tile layout since 1.0). On
+1.1's top layout twelve draws had covered 79.3%. No drawn window had a
+violation.
