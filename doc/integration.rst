@@ -506,18 +506,18 @@ What has been run
    run                                    result
    ====================================== ============================================================
    whole sign-off from a clean checkout   SIGNOFF PASS at ``sdm_tile``, ``taree_sdm``,
-   (R27 at ae53bcf)                       ``sdm_tile.vt`` and ``taree_sdm.vt``; setup at SS +34.5,
+   (R27 at 4a79ebb)                       ``sdm_tile.vt`` and ``taree_sdm.vt``; setup at SS +34.5,
                                           +88.9, +11.2 and +10.9 ps, hold at FF +8.0, +15.2, +8.0
                                           and +15.2 ps
    own checks in the same run and at      floorplan, Vt mix, leakage, cells, scan shift of all 17
-   e8db9a3 on its build (R28)             chains, four-state, flat timing and port skew of the
+   6b8e88b on its build (R28)             chains, four-state, flat timing and port skew of the
                                           closed and recovered netlists (crossing skew 5.7 ps at
                                           SS, 13.2 ps at FF), current density, equivalence, views
                                           and their checks; in R27 the Liberty view check failed on
-                                          a fault of its own, mended at e8db9a3, and all 16 steps
+                                          a fault of its own, mended at 6b8e88b, and all 16 steps
                                           pass in R28
    release runs (R29, R30)                ``--release`` SIGNOFF PASS at ``taree_sdm`` and
-                                          ``taree_sdm.vt`` on R27's build at e8db9a3, the second with
+                                          ``taree_sdm.vt`` on R27's build at 6b8e88b, the second with
                                           the two view faults that only ``--release`` plants
    other DRC windows                      ``--seed 31`` of the top on the R27 layout: no violation;
                                           with the default draw the top's windows cover 31.8% of its

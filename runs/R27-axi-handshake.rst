@@ -11,24 +11,29 @@ width, a write to ``CONTROL`` could clear the counters, and ``TILE_ENABLE``
 could go to 0. The slave sees ``cfg_rst_n`` only through its input register
 and tree, three edges late, so the access reached the core.
 
-Commit 09f36bd takes an access only when its valids are still high at the
+Commit 45a081e takes an access only when its valids are still high at the
 handshake edge, and goes back to idle otherwise. The top testbench's new run
-``withdrawn`` (commit ae53bcf) brings ``cfg_rst_n`` 1, 2 or 3 ``clk`` cycles
+``withdrawn`` (commit 4a79ebb) brings ``cfg_rst_n`` 1, 2 or 3 ``clk`` cycles
 after an access is presented, the master dropping its valids and either
 keeping or changing its buses, and reads every register back. On the slave
 before the fix it fails in every case where the readys were up (28 of 54),
 and ``access_resets`` fails twice, since that run had allowed a ready seen
 after the reset as a taken access. On the fixed slave all ten runs pass.
 
+The commits named in this record are those of the main line. The message of
+commit 45a081e was reworded after these runs, which renamed it and every
+later commit without changing their trees, so R27 to R30 ran on exactly
+these sources.
+
 No ECO was made: the top was laid out again from synthesis with release
 1.1's settings (the hold trials' settings off), and the tile was rebuilt
 unchanged. Synthesis gives the top 16,882 cells, 112 more than 1.1.
 
-R27: whole run at ae53bcf
+R27: whole run at 4a79ebb
 -------------------------
 
 ``make signoff RECORD=--record SIGNOFF_CORES=12`` on a clean clone of
-ae53bcf with an empty ``build/`` (8,144 s). Lines from the log:
+4a79ebb with an empty ``build/`` (8,144 s). Lines from the log:
 
 .. code-block:: text
 
@@ -74,7 +79,7 @@ none in the models:
   45.95 ps of pessimism removed), while ``queue[1][9]`` arrives at 659.40 ps
   (53.61 ps removed). The model carries no such credit and gives 658.89 ps.
 
-Commit e8db9a3 loads only the measured corner's libraries on the flat side
+Commit 6b8e88b loads only the measured corner's libraries on the flat side
 and keeps each output's extreme time over all its paths. On R27's hand-off
 views the check then passes at both corners, largest difference +1.20 ps at
 SS and +0.68 ps at FF, and its fault still fails (``FAIL s_axis_seg_tvalid
@@ -83,10 +88,10 @@ timing and port skew checks still load both corners in one session. On
 R27's recovered netlists their worst FF hold is 8.06 ps either way, which
 was read in a session with FF alone.
 
-R28: the own checks at e8db9a3
+R28: the own checks at 6b8e88b
 ------------------------------
 
-R27's clone moved to e8db9a3, with its build, and ran the 16 own steps that
+R27's clone moved to 6b8e88b, with its build, and ran the 16 own steps that
 ``make signoff`` runs before the sign-off runs. All passed. The Liberty view
 check read:
 
@@ -97,16 +102,16 @@ check read:
    liberty taree_sdm_FF: passed   largest difference +0.68 ps at m_axis_alpha_tdata[55] late (clk)
    liberty sdm_tile_FF: passed    largest difference +0.24 ps at alpha_value[1] late (clk)
 
-A dry run of ``.ci/run`` from a fresh clone of e8db9a3 with an empty
+A dry run of ``.ci/run`` from a fresh clone of 6b8e88b with an empty
 ``HOME`` ran beside R28 for its first ten minutes: 15 of 15 steps passed in
 1,178 s, with the top's coverage in its own lane (ended at 572 s) and the
 top's mutants last (1,147 s). With coverage inside the top's mutant run
-instead, a dry run at 09f36bd had taken 1,287 s, with other work beside it.
+instead, a dry run at 45a081e had taken 1,287 s, with other work beside it.
 
 R29 and R30: release runs on R27's build
 ----------------------------------------
 
-Both in R27's clone at e8db9a3, one after the other, each with one
+Both in R27's clone at 6b8e88b, one after the other, each with one
 ``--seed`` DRC draw of the top at ``-j 3`` beside it.
 
 .. code-block:: text

@@ -71,15 +71,15 @@ use ideal clocks. A record of each run is beside this page.
                                                                                                                       in release 1.1; record R24
    R26  b6fd14b, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       as R22 (DEFs      SIGNOFF PASS at all four; 20 of 20 steps;
                                                    top +99.2            +15.0                       byte-identical)   hold settings off; figures, record as R22
-   R27  ae53bcf, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       26,969 top cells  1.1.1: SIGNOFF PASS at all four; 19 of 20
+   R27  4a79ebb, clean clone   all       sign-off  tile +34.5  0        +8.0     0          0       26,969 top cells  1.1.1: SIGNOFF PASS at all four; 19 of 20
                                                    top +88.9            +15.2                       (+59.8%), 4,948   steps (check-views failed on the check's own
                                                    top.vt               +15.2                       hold              fault); flat skew 5.7 ps; ir 1.12%
                                                    +10.9
-   R28  e8db9a3, R27 build     all       own       as R27      0        as R27   n/a        n/a     as R27            the 16 own steps before the sign-off runs
+   R28  6b8e88b, R27 build     all       own       as R27      0        as R27   n/a        n/a     as R27            the 16 own steps before the sign-off runs
                                          checks                                                                       pass, check-views included
-   R29  e8db9a3, R27 build     top       release   as R27      0        as R27   0          0       as R27            --release SIGNOFF PASS, 32 checks; faults 7 of
+   R29  6b8e88b, R27 build     top       release   as R27      0        as R27   0          0       as R27            --release SIGNOFF PASS, 32 checks; faults 7 of
                                                                                                                       7; DRC --seed 31 beside it, 191 new windows
-   R30  e8db9a3, R27 build     top.vt    release   as R27      0        as R27   0          0       as R27            --release SIGNOFF PASS, 33 checks; faults 10
+   R30  6b8e88b, R27 build     top.vt    release   as R27      0        as R27   0          0       as R27            --release SIGNOFF PASS, 33 checks; faults 10
                                                                                                                       of 10; DRC --seed 32 beside it stopped for
                                                                                                                       memory
    ==== ====================== ========= ========= =========== ======== ======== ========== ======= ================= ============================================
