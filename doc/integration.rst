@@ -532,7 +532,12 @@ failed on its bad input there (see *Runs*, R27 to R30).
 
 Not run, or open:
 
-- The DRC windows outside the samples that the sign-off command drew.
+- The DRC windows outside the samples that the sign-off command drew: 68.2%
+  of the top's windows on the R27 layout, 21.2% of the tile's.
+- The latency bound from the segment-buffer read, missed when counted from a
+  burst's first read (see Latency).
+- ``--release`` of the tile's two configurations on R27's build, and one
+  ``make signoff`` with all 20 steps passing at release 1.1.1's code.
 - LVS with devices. ASAP7 has no LVS deck, so sign-off traces the GDS's metal
   and vias to the cells' pins and extracts no device.
 - Dynamic drop. The drop figures are static only.
