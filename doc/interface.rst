@@ -122,9 +122,10 @@ For a list whose tile is idle and whose buffer is empty, with ``tready`` high
 from the cycle before the handshake of the list's last beat until the bin's
 first alpha, that alpha is presented on ``m_axis_alpha`` a fixed number of
 cycles after the handshake. A tile is idle when its previous bin's last alpha
-is presented at most one cycle less than this figure after the handshake, and
-in the first list after a reset. The figure depends only on the tile's
-column, since the write bus has a register stage a column.
+is presented at most 52, 53, 54 or 55 cycles (tile columns 0 to 3) after the
+handshake, for short and long bins alike, and in the first list after a reset.
+The figure depends only on the tile's column, since the write bus has a
+register stage a column.
 
 .. table::
 
